@@ -1,0 +1,421 @@
+Atitlan-GRE interface
+=====================
+
+The block has four data interfaces, two clocks with their resets, and the scan
+port. The report stream, the command port and the result stream run on
+``clk_core``. The AXI4-Lite control port runs on ``clk_cfg``. All outputs are
+driven from registers, or from a register and the reset-closing signal
+through one gate, and every input is registered before it is used.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz in functional mode, 100 MHz in scan shift.
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - Control clock, 500 MHz in functional mode, 100 MHz in scan shift.
+       Same PLL as ``clk_core``, rising edges aligned.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - Control reset, active low.
+   * - ``rpt_tvalid``, ``rpt_tready``, ``rpt_tdata``, ``rpt_tlast``
+     - in, out, in, in
+     - 1, 1, 64, 1
+     - core
+     - CSI report stream, AXI4-Stream. One beat is one report.
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``, ``cmd_last``
+     - in, out, in, in
+     - 1, 1, 128, 1
+     - core
+     - Candidate set command, valid/ready, two beats per command.
+   * - ``res_tvalid``, ``res_tready``, ``res_tdata``, ``res_tlast``
+     - out, in, out, out
+     - 1, 1, 64, 1
+     - core
+     - Result stream, AXI4-Stream, eight beats per command.
+   * - ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``, ``cfg_r*``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite slave, 16-bit address, 32-bit data, ``cfg_wstrb``.
+       There are no ``PROT`` signals.
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - Test mode. Bypasses the reset synchronizers.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - Scan chains. Chains 0 to 14 hold ``clk_core`` flops, chain 15
+       ``clk_cfg`` flops.
+
+In functional mode ``scan_en`` and ``scan_mode`` must be 0.
+
+Report stream
+-------------
+
+Each beat carries the latest report of one UE. Bits 63 to 24 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``ue``
+     - UE index, 0 to 255
+   * - 15:8
+     - ``i1``
+     - Beam index into the codebook, 0 to 255
+   * - 17:16
+     - ``i2``
+     - Co-phase index, the co-phase term is j to the power ``i2``
+   * - 19:18
+     - ``rank``
+     - Rank minus one. Stored, not used in the score
+   * - 23:20
+     - ``cqi``
+     - Wideband CQI, 0 to 15
+
+An accepted beat writes the entry of UE ``ue`` in the fill table. Two reports
+for one UE in one epoch leave the later one. A beat with ``rpt_tlast`` set is
+written like any other and then closes the fill epoch when
+``CTRL.SWAP_ON_TLAST`` is 1. When it is 0, ``rpt_tlast`` is ignored.
+
+``rpt_tready`` is low:
+
+- while the core is closed for reset or initializing after a core reset
+  (about 260 cycles, see Resets below);
+- from the cycle after a closing beat is accepted until the table swap and
+  the copy sweep have finished. The sweep takes at least 256 cycles, more
+  while sets are being fetched.
+
+A report accepted after a swap is never lost. A set started before the swap
+reads the old active table, and a set started after the swap reads the new
+one, so the order between a report and a fetch of the same UE is fixed by the
+swap, never by the cycle in which the beat arrives.
+
+Command port
+------------
+
+A command is two beats. A beat is taken in each cycle with both
+``cmd_valid`` and ``cmd_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - ``tag``, returned in every result beat
+   * - 0
+     - 12:8
+     - ``n``, the candidate count, 4 to N
+   * - 0
+     - 15:13
+     - reserved, ignored
+   * - 0
+     - 16+8k+7 : 16+8k
+     - ``ue[k]`` for k = 0 to 13
+   * - 1
+     - 8k+7 : 8k
+     - ``ue[14+k]`` for k = 0 and 1
+   * - 1
+     - 127:16
+     - reserved, ignored
+
+N is 12 in this build (register ``PARAM``). Candidates are ``ue[0]`` to
+``ue[n-1]``; the other fields are ignored. A UE may appear more than once in
+a set.
+
+A command always ends at the beat with ``cmd_last`` set:
+
+- beat 0 without ``cmd_last`` and beat 1 with it is well formed if n is 4 to N;
+- beat 0 with ``cmd_last`` is a one-beat command and is malformed;
+- beat 1 without ``cmd_last`` makes the command malformed, and every further
+  beat up to and including the next one with ``cmd_last`` belongs to it and is
+  discarded;
+- n outside 4 to N makes the command malformed.
+
+Every command, well formed or not, gets exactly one reply of eight beats.
+A malformed command's reply has the error flag set in every beat. The receiver
+holds one command beyond the one being evaluated. ``cmd_ready`` is low when
+both are full, while ``CTRL.ENABLE`` is 0 in the core, and while the core is
+closed for reset or initializing.
+
+Result stream
+-------------
+
+Replies leave in command order. Each reply is eight beats, best group first,
+with ``res_tlast`` on the eighth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``score``
+     - Group score, unsigned Q6.10
+   * - 25:16
+     - ``index``
+     - Group index in evaluation order (see the plan, Group evaluator)
+   * - 26
+     - ``triple``
+     - 1 for a triple, 0 for a pair
+   * - 27
+     - ``error``
+     - 1 in every beat of the reply to a malformed command
+   * - 30:28
+     - ``position``
+     - 0 for the best group to 7 for the eighth
+   * - 31
+     - reserved
+     - 0
+   * - 39:32
+     - ``ue_a``
+     - UE of the first member
+   * - 47:40
+     - ``ue_b``
+     - UE of the second member
+   * - 55:48
+     - ``ue_c``
+     - UE of the third member of a triple, 0 for a pair
+   * - 63:56
+     - ``tag``
+     - Tag of the command
+
+For the pair of candidates (a, c) the members are ``ue[a]`` and ``ue[c]``.
+For the triple (a, b, c) they are ``ue[a]``, ``ue[b]`` and ``ue[c]``, with
+a < b < c. In an error reply only ``error``, ``position`` and ``tag`` are
+non-zero. A set with n of at least 4 has at least ten groups, so every reply
+holds eight real groups.
+
+``res_tvalid`` stays high until each beat is taken, except when the core
+closes for reset. Back-pressure on ``res_tready`` stalls the engine only
+between sets. The output buffer holds one reply, so the next set is evaluated
+while a reply waits.
+
+Control registers
+-----------------
+
+The AXI4-Lite slave accepts one write and one read at a time. A write is taken
+when both ``cfg_awvalid`` and ``cfg_wvalid`` have been seen high: the slave
+then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle.
+``cfg_arready`` rises one cycle after ``cfg_arvalid`` is seen. Address bits
+1:0 are ignored. The response is OKAY (0) or SLVERR (2).
+
+A write with ``cfg_wstrb`` other than 4'hF, a write to a read-only register,
+and any access to an address not in the table below return SLVERR and change
+nothing. A read with SLVERR returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4752_4531
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW, core
+     - 0x0000_0003
+     - bit 0 ``ENABLE``: the command port accepts commands. bit 1
+       ``SWAP_ON_TLAST``: ``rpt_tlast`` closes the epoch. Other bits read 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see text
+     - bit 0 ``CORE_READY``, bit 1 ``SETTINGS_BUSY``, bit 2 ``CB_BUSY``,
+       bit 3 ``ACTIVE_TABLE``
+   * - 0x00C
+     - ``PARAM``
+     - RO
+     - N
+     - bits 4:0 the largest candidate count N
+   * - 0x010
+     - ``CB_INDEX``
+     - RW
+     - 0
+     - bits 7:0 the beam index that the next commit writes
+   * - 0x020 + 4k, k = 0 to 7
+     - ``CB_DATA0`` to ``CB_DATA7``
+     - RW, ``CB_DATA7`` core
+     - 0
+     - bits 15:0 element 2k, bits 31:16 element 2k+1, each element I in
+       bits 7:0 and Q in bits 15:8, two's complement
+   * - 0x040 + 4c, c = 0 to 15
+     - ``SINR0`` to ``SINR15``
+     - RW, core
+     - default table
+     - bits 15:0 the SINR for CQI c, unsigned Q8.8. Other bits read 0.
+
+``STATUS.CORE_READY`` is 1 when the core is out of reset and initialized.
+``SETTINGS_BUSY`` and ``CB_BUSY`` are 1 while a transfer to the core is in
+progress. ``ACTIVE_TABLE`` is the report table that new sets read.
+
+Registers marked core reach the core. Every write to ``CTRL`` or to any
+``SINRc`` copies the whole settings group (``CTRL`` and the sixteen SINR
+entries) to the core's own copy, and the B response is sent when the core has
+taken it. A write to ``CB_DATA7`` stores the word and commits the staged beam:
+``CB_DATA0`` to ``CB_DATA7`` (256 bits, elements 0 to 15) are written to beam
+``CB_INDEX`` of the codebook, and the B response is sent when both codebook
+halves have been written, in one core cycle. Writes to ``CB_INDEX`` and
+``CB_DATA0`` to ``CB_DATA6`` stay in the register block.
+
+The default SINR table (Q8.8) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CQI
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SINR
+     - 0x0000
+     - 0x0036
+     - 0x0056
+     - 0x0096
+     - 0x010C
+     - 0x01BC
+     - 0x02B1
+     - 0x03E3
+   * - CQI
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - SINR
+     - 0x0674
+     - 0x0AB7
+     - 0x0ECA
+     - 0x19B4
+     - 0x2AA8
+     - 0x4A21
+     - 0x7DE4
+     - 0xBA35
+
+The entries are floor(256 x 10^(s/10)) for s = -6.7, -4.7, -2.3, 0.2, 2.4,
+4.3, 5.9, 8.1, 10.3, 11.7, 14.1, 16.3, 18.7, 21.0 and 22.7 dB for CQI 1 to 15.
+CQI 0 means out of range and maps to 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Codebook commit against the fetch of a set
+     - The commit waits until no set is being fetched, then writes the whole
+       beam in one cycle. Every set sees each beam wholly old or wholly new,
+       the same for all its candidates.
+   * - Report during the copy sweep
+     - Not accepted: ``rpt_tready`` is low until the sweep ends.
+   * - Swap against a fetch
+     - The swap waits until the running fetch has read its last candidate.
+       A set reads one table only.
+   * - Two reports for one UE in one epoch
+     - The later one is kept.
+   * - AXI4-Lite access to the core during a core reset
+     - Writes to ``CTRL``, ``SINRc`` and ``CB_DATA7`` are not accepted while
+       the core is closed, in reset or initializing. A write accepted before
+       the core closed and cut by the reset ends with SLVERR. The settings or
+       the beam then hold either the old or the new value, never a mix (the
+       core's settings return to their defaults with the reset in any case).
+       Other registers remain accessible.
+   * - Read and write of one register in the same cycle
+     - The order is free: the read returns the old or the new value.
+   * - Command while ``CTRL.ENABLE`` is 0
+     - Not accepted. A set already running completes.
+
+Resets
+------
+
+Each reset input passes a two-flop synchronizer on its own clock. When a
+reset is asserted, the interfaces of its domain close two cycles later: the
+ready and valid outputs of that domain fall, so no transfer is accepted or
+offered. The logic of the domain enters reset a fixed number of cycles after
+the close, so a transfer is never taken in the edge on which the logic is
+cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Close to logic reset
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - 3 ``clk_core`` cycles
+     - Both report tables (cleared to invalid by a 256-cycle sweep after the
+       release), the running set, the queued command, any unsent result beats,
+       the core copy of the settings (to the defaults above). The codebook
+       keeps its contents.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - 2 ``clk_cfg`` cycles
+     - Every register of the block to its reset value, any AXI4-Lite
+       transaction in progress and its response. The core runs on with its
+       last settings.
+
+A core reset discards every accepted command that has not finished its reply,
+and a reply may stop part way, without ``res_tlast``. The scheduler must
+discard its outstanding commands and any partial reply with that reset, and
+count replies afresh after it. Likewise the NoC bridge must discard its
+outstanding AXI4-Lite transactions with a ``clk_cfg`` reset. After a core
+reset ``cmd_ready`` and ``rpt_tready`` rise when the tables have been cleared.
+After a ``clk_cfg`` reset the AXI4-Lite port opens when any transfer that the
+core was still answering has returned to idle.

@@ -1,0 +1,437 @@
+Atitlan-GRE plan
+================
+
+Atitlan-GRE scores groups of two and three UEs for co-scheduling on one
+100 MHz carrier of a 64T64R radio. It keeps the latest wideband Type I CSI
+report of 256 UEs, takes candidate sets of n UEs from the MAC scheduler,
+correlates the candidates' beams, rates every pair and every triple, and
+returns the best eight groups of each set. The SoC carries two instances.
+
+The block is one flat level ``gre`` in ASAP7 at 1.0 GHz, with four SRAM
+macros and about 50,000 placed standard cells. Ports, registers and
+result formats are in the interface notes. This document is the
+specification behind them: units, number formats, schedule, memories,
+resets, modes, floorplan and clocking.
+
+Data flow
+---------
+
+A set moves through the block from west to east.
+
+#. The report ingest writes one 32-bit entry per UE into the fill half of the
+   ping-pong report table.
+#. The command receiver takes a two-beat command and holds one more command
+   while a set runs.
+#. The fetch unit reads each candidate's entry from the active table, maps CQI
+   to SINR, reads the beam at address ``i1`` from both codebook SRAMs and
+   writes the 256 bits into word k of the beam register file. Candidates are
+   fetched in list order, one per cycle.
+#. The sequencer issues pairs in column order to the two correlation lanes,
+   alternately.
+#. Each lane reads element pair p of both beams per cycle, for p = 0 to 7,
+   applies the co-phase term and accumulates the 32-port inner product. It
+   then squares and scales it and writes the squared correlation to the
+   correlation store.
+#. The group evaluator scores one group per cycle, column by column, as soon
+   as the column's correlations are stored.
+#. The ranker keeps the best eight groups of the set.
+#. The result transmitter sends the eight beats.
+
+Number formats
+--------------
+
+Every narrowing truncates (rounds towards minus infinity). There is no
+rounding anywhere in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - Beam element I, Q
+     - signed 8 bit
+     - -128 to 127
+   * - SINR
+     - unsigned Q8.8
+     - 0 to 255.996
+   * - Squared correlation
+     - unsigned Q1.12, 13 bits
+     - 0 to 8191/4096, saturated
+   * - Member factor
+     - unsigned Q1.12
+     - 0 to 1.0 (0 to 4096)
+   * - Member rate
+     - unsigned Q4.10, 14 bits
+     - 0 to 8.0 (0 to 8192)
+   * - Group score
+     - unsigned Q6.10, 16 bits
+     - 0 to 24.0 (0 to 24576)
+
+Beams and the standard codebook
+-------------------------------
+
+A beam is 16 complex elements of one polarization. Element e (0 to 15) of beam
+word w sits in bits 16e+15 to 16e, with I in the low byte and Q in the high
+byte. Elements 0 to 7 are held in the low codebook SRAM, elements 8 to 15 in
+the high one, at address ``i1``. The second polarization is not stored: it is
+the first one times the UE's co-phase term phi = j^i2.
+
+The block accepts any codebook, but the scaling of the correlation assumes
+that every element has I^2 + Q^2 = 5525 exactly. The standard codebook meets
+this. It is the 4 x 4 port DFT codebook with fourfold oversampling in both
+dimensions, quantized to the 16 lattice points of norm 5525 nearest to the
+phases k x 22.5 + 11.25 degrees:
+
+- P0 = (73, 14), P1 = (62, 41), P2 = (41, 62), P3 = (14, 73), and
+  P(t+4) = (-Q, I) of P(t), a turn of 90 degrees;
+- beam ``i1`` = 16 l2 + l1 (l1, l2 = 0 to 15), element e = 4 n2 + n1
+  (n1, n2 = 0 to 3), holds P(t) with t = (l1 n1 + l2 n2) mod 16.
+
+The common rotation of 11.25 degrees cancels in every correlation. Software
+that loads full-scale beams of amplitude 127 gets larger values and
+saturates the correlation, so the driver loads the standard codebook, or any
+codebook of the same element norm.
+
+Correlation lane
+----------------
+
+For the pair (a, c) with a < c, let delta = (i2[c] - i2[a]) mod 4, so that
+q = conj(phi_a) phi_c = j^delta. The lane forms, for each element e,
+d_e = c_e + q c_e by sign and swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delta
+     - d_e (I, Q)
+   * - 0
+     - (2 cI, 2 cQ)
+   * - 1
+     - (cI - cQ, cQ + cI)
+   * - 2
+     - (0, 0)
+   * - 3
+     - (cI + cQ, cQ - cI)
+
+It then accumulates the exact inner product over the 16 elements,
+
+- SR = sum over e of (aI dI + aQ dQ),
+- SI = sum over e of (aI dQ - aQ dI),
+
+which is the 32-port inner product of the two UEs' dual-polarized beams.
+SR and SI fit in 22 signed bits. The squared magnitude X = SR^2 + SI^2 is
+scaled to the 32-port norm by a constant:
+
+- corr = 8191 if X >= 2^36,
+- otherwise corr = min(8191, floor(X x 9005 / 2^36)).
+
+With elements of norm 5525 the 32-port norm of a beam is 2 x 16 x 5525 =
+176,800, and the product of two such norms is 31,258,240,000. The factor
+9005 / 2^36 is that product's reciprocal times 4096, rounded up, so two UEs
+on the same beam give exactly 4096 (1.0) with equal i2, 2048 (0.5) with i2
+one apart and 0 with i2 two apart. The scaled value overshoots the exact
+ratio by less than 0.002 percent. A candidate whose entry has never been
+written has an all-zero beam in the register file, so it correlates to 0 with
+every partner.
+
+Group evaluator
+---------------
+
+Candidate k has the SINR s_k = SINR table[cqi_k] if its entry is valid and 0
+otherwise. For each member m of a group, with the other members p:
+
+#. f_m = max(0, 4096 - sum of corr(m, p)), the member factor in Q1.12;
+#. x_m = floor(s_m x f_m / 4096), Q8.8;
+#. y = x_m + 256, a 17-bit value, the Q8.8 form of 1 + x_m;
+#. L = position of the leading one of y (8 to 16), e = L - 8;
+#. i = bits L-1 down to L-5 of y, the five bits below the leading one;
+#. rate_m = 1024 e + FRAC[i], Q4.10.
+
+The group score is the sum of its members' rates. FRAC[i] =
+floor(1024 log2(1 + i/32)):
+
+.. list-table::
+   :header-rows: 0
+
+   * - i 0 to 7
+     - 0, 45, 89, 132, 174, 214, 253, 292
+   * - i 8 to 15
+     - 329, 366, 401, 436, 470, 503, 536, 567
+   * - i 16 to 23
+     - 599, 629, 659, 688, 717, 745, 773, 800
+   * - i 24 to 31
+     - 826, 852, 878, 903, 928, 953, 977, 1000
+
+The largest member rate is 8192 (x = 0xFFFF gives y = 0x100FF), so the
+largest score is 3 x 8192 = 24576 (24.0), inside Q6.10. Rank does not weight
+the score.
+
+Groups are evaluated, and numbered from 0, in this order: for c = 1 to n-1,
+first the pairs (a, c) for a = 0 to c-1, then the triples (a, b, c) for
+0 <= a < b < c, with a as the major and b as the minor key. For n = 4 the
+order is (0,1), (0,2), (1,2), (0,1,2), (0,3), (1,3), (2,3), (0,1,3), (0,2,3),
+(1,2,3). A set of n candidates has n(n-1)/2 pairs and n(n-1)(n-2)/6 triples:
+286 groups at n = 12, 680 at n = 16, so the index has 10 bits.
+
+Ranker
+------
+
+The ranker keeps the best eight groups of the set. Group A is better than
+group B if its score is higher, or if the scores are equal and A's index is
+lower. The reply lists the eight in that order.
+
+Schedule and throughput
+-----------------------
+
+The sequencer's schedule is fixed by n and never stalls inside a set. The
+lanes take eight cycles per pair and run two pairs at a time, so the pairs of
+a set take 8 ceil(n(n-1)/4) lane cycles. Column c of correlations holds the
+pairs (a, c). The evaluator starts column c once every pair up to column c is
+stored, and takes c + c(c-1)/2 cycles for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - pairs
+     - triples
+     - lane cycles
+     - evaluator cycles
+     - planned cycles per set
+   * - 12
+     - 66
+     - 220
+     - 264
+     - 286
+     - about 400
+   * - 16
+     - 120
+     - 560
+     - 480
+     - 680
+     - about 800
+
+At n = 12 the evaluator waits on the last column: 264 lane cycles, then 66
+evaluator cycles for column 11, plus the fetch (n + 3 cycles), the lane and
+evaluator latencies (about 15 cycles) and the ranker's flush. The result
+beats leave from the output buffer while the next set runs. The limit is
+600 cycles per set at n = 12 in a sustained run with ``res_tready`` high.
+Sets are not overlapped inside the engine.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_rpt_table/u_sram0``, ``u_sram1``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - One entry per UE: bits 7:0 i1, 9:8 i2, 11:10 rank, 15:12 cqi,
+       16 valid, 31:17 zero
+   * - ``u_codebook/u_sram_lo``, ``u_sram_hi``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Beam elements 0 to 7 and 8 to 15 at address i1
+
+All four are single-port, clocked by ``clk_core`` and behind wrappers. A read
+returns data in the cycle after it, and the data is captured only then. The
+kit's behavioural model returns X after a cycle with chip enable low and ORs a
+write into the old word, so the testbench uses a corrected model that
+replaces the word. The Liberty views are typical only. The constraints derate
+them by 40 percent late at SS and 22 percent early at FF, because the kit's
+cells are 1.32 to 1.45 times slower at SS than at TT. Figures that depend on
+them are estimates.
+
+Report table epochs
+~~~~~~~~~~~~~~~~~~~
+
+One SRAM is the fill table, the other the active table. Reports are written
+to the fill table. A closing beat (``rpt_tlast`` with ``SWAP_ON_TLAST``) sets
+a swap request. The swap waits until no fetch is in progress, then exchanges
+the two roles. A copy sweep then reads the new active table, address 0 to
+255, and writes each entry to the same address of the new fill table, reading
+only in cycles when the fetch does not. The ingest is closed from the closing
+beat to the end of the sweep, so the new fill table starts the next epoch
+holding every UE's latest report. After a core reset both tables are cleared
+to zero (invalid) in 256 cycles, and table 0 is active.
+
+Codebook loading
+~~~~~~~~~~~~~~~~
+
+Software writes ``CB_INDEX`` and ``CB_DATA0`` to ``CB_DATA7``. The write of
+``CB_DATA7`` starts a request to the core domain carrying all 256 bits. The
+core writes both SRAMs in the same cycle, in a cycle when no set is being
+fetched, and then acknowledges. A beam is therefore never half old and half
+new, for any candidate of any set. The codebook keeps its contents over a core
+reset.
+
+Register file
+-------------
+
+The file holds N beams of 256 bits in flip-flops, with one 256-bit write port
+and four 32-bit read ports. Read port 2l reads beam a and port 2l+1 beam c
+for lane l, both at element pair p. A port returns bits 32p+31 to 32p of the
+word, elements 2p and 2p+1. Every port bit j therefore selects among the
+8N storage bits at position j mod 32 of every element pair of every word.
+
+The file is built as 32 bit slices. Slice j holds those 8N storage flops, the
+four port multiplexers for bit j and the four operand flops of bit j. The read
+path runs from the registered port address (word and pair, decoded inside each
+slice) to the operand flop in exactly one cycle. There is no multicycle path.
+The co-phase term is applied in the next stage, inside the lane. Writes are
+whole words, one clock gate per word.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period func
+     - Period shift
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps / 8 ps
+   * - ``clk_cfg``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps / 8 ps
+
+The two clocks come from one PLL with aligned rising edges and are timed as
+synchronous clocks, with no synchronizer between them. A level that crosses
+from ``clk_cfg`` to ``clk_core`` lasts at least two core cycles. Every
+transfer between the domains is a four-phase handshake: the request is a
+level held until the acknowledge, the data is held stable with it, and the
+acknowledge falls after the request. Both sides return to idle when either
+domain is reset.
+
+The core works from its own copy of the settings (``CTRL`` and the SINR table),
+loaded through that handshake. A ``clk_cfg`` reset alone therefore leaves the
+core running on its last settings.
+
+The sign-off modes are ``func`` (``scan_en`` = ``scan_mode`` = 0) and
+``shift`` (both 1, both clocks at 100 MHz, reset synchronizers bypassed by
+``scan_mode``).
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous. Each passes through its
+own ``gre_reset_sync``, a two-flop synchronizer followed by a delay line, so
+every reset path inside the block is timed. The second synchronizer flop gives
+the close signal, which closes the domain's ports. The logic reset follows
+three core cycles later in the core and two ``clk_cfg`` cycles later in the
+control domain. Three core cycles cover the worst phase: the control domain
+samples the close at most two core cycles after it rises and lowers its ready
+outputs at that edge, so a core-bound access can only be accepted before the
+core logic enters reset. The close signal never comes from the first
+synchronizer flop, which can be metastable.
+
+The logic uses synchronous resets, because the kit has no scan flop with an
+asynchronous reset. During reset the clock gate enables are forced on, so
+gated flops see the reset, and the SRAM chip enables are forced off.
+
+The minimum low times are in the interface notes, Resets. For the core,
+8 cycles covers the two synchronizer flops, the three-cycle delay and at least
+three cycles of reset at the logic. For the control domain, 4 ``clk_cfg``
+cycles covers the two flops, the two-cycle delay and two cycles of the core
+seeing the control domain closed.
+
+Test
+~~~~
+
+Every flop outside the reset synchronizers is a scan flop. There are 16
+chains: chains 0 to 14 hold ``clk_core`` flops and chain 15 holds ``clk_cfg``
+flops, so no chain mixes clocks. The layout flow swaps in the scan flops after
+the floorplan and stitches the chains by location after the first global
+placement. Every clock gate is a ``gre_clock_gate`` with its test enable on
+``scan_en``. The register file has one gate per word. The lanes, the
+correlation store and the evaluator are gated when idle.
+
+Size
+----
+
+N (``NUM_CANDIDATES``) is the largest set the hardware takes, planned at 12.
+A value below 12 could not run the n = 12 workload, so N is chosen from 12 to
+16, the value whose cell count after the first synthesis comes nearest
+50,000. If N = 12 already exceeds 50,000, N stays 12 and the planned size is
+corrected. The counts at each N tried are in the run records.
+
+Floorplan
+---------
+
+The core is a rectangle 1.4 wide to 1 high at 46 percent starting
+utilization. With about 7,000 um2 of cells and 3,510 um2 of macros that is
+near 180 x 128 um. The core must be at least 84 um plus the macro halos high,
+and the floorplan script checks this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Macro band
+     - south-west, about 60 um wide and 84 um high
+     - from west to east: codebook lo (pins east), a channel of about 14 um,
+       codebook hi (pins west), then the two report tables stacked as one
+       84 um column with pins east
+   * - Ingest and fetch
+     - north and east of the macro band
+     - report ingest by the north-west edge, fetch by the codebook channel
+   * - Register file
+     - centre
+     - 32 slices at lower cell density for the crossbar wiring
+   * - Lanes
+     - east of the register file
+     - lane 0 north, lane 1 south, operand flops on the file's edge
+   * - Store and evaluator
+     - centre east
+     - correlation store, evaluator
+   * - Ranker and ports
+     - east edge
+     - command receiver, ranker, result transmitter
+   * - Register block
+     - south centre
+     - AXI4-Lite slave by its pins
+
+The report stream pins are on the west edge north of the macro band, the
+command and result pins on the east edge, and the AXI4-Lite, clock, reset and
+scan pins on the south edge, with the clocks in the middle. Stacking a macro
+column on another is not possible: 84 + 42 um leaves no room for halos and
+would cover the west edge that the 67 report pins need.
+
+Both clock trees are built to the same insertion delay, planned at 250 to
+300 ps with skew under 60 ps, from LVT buffers routed on M5 and above. The
+limits are 350 ps and 80 ps in every mode. The power grid uses M1 and M2
+rails and M5, M6 and M7 straps. The block's supply pins are its M7 straps,
+because signals use M1 to M7 and the SoC grid owns M8 and M9. The IR-drop
+analysis feeds the grid where the SoC's M8 straps would cross the M7 straps.
+
+Budgets
+-------
+
+- The register file read has 1000 ps less 68 ps of clock-to-output for an LVT
+  scan flop at SS, 26 ps of setup, 30 ps of uncertainty and 5 percent derate
+  on the data path and on the unshared clock branches behind the word and lane
+  clock gates, about 815 ps. About 200 ps go to the address fan-out across the
+  slices and about 200 ps to the 96-input multiplexer at N = 12. The rest is
+  wire and margin.
+- The report stream has 1000 - 450 = 550 ps from the port to the first
+  register, and the command and result ports 600 ps. Each of these ports is
+  registered directly.
+- The AXI4-Lite port has 2000 - 1100 = 900 ps on each side, so the slave
+  registers every input and drives every output from a register.
+- SLVT is used only where a path needs it and stays under 25 percent of cells.
+  LVT is the default for flops, clock buffers and logic.
+- Static IR drop is at most 2 percent per rail at SS (12.6 mV at 0.63 V), with
+  4 mW per fakeram_256x128 and 1.5 mW per fakeram7_256x32.
