@@ -234,8 +234,9 @@ Control registers
 
 The AXI4-Lite slave accepts one write and one read at a time. A write is taken
 when both ``cfg_awvalid`` and ``cfg_wvalid`` have been seen high: the slave
-then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle.
-``cfg_arready`` rises one cycle after ``cfg_arvalid`` is seen. Address bits
+then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle, two
+``clk_cfg`` cycles after it first sees both. ``cfg_arready`` rises one cycle
+after ``cfg_arvalid`` is seen, and ``cfg_rvalid`` one cycle later. Address bits
 1:0 are ignored. The response is OKAY (0) or SLVERR (2).
 
 A write with ``cfg_wstrb`` other than 4'hF, a write to a read-only register,
@@ -296,7 +297,9 @@ progress. ``ACTIVE_TABLE`` is the report table that new sets read.
 Registers marked core reach the core. Every write to ``CTRL`` or to any
 ``SINRc`` copies the whole settings group (``CTRL`` and the sixteen SINR
 entries) to the core's own copy, and the B response is sent when the core has
-taken it. A write to ``CB_DATA7`` stores the word and commits the staged beam:
+taken it. The core loads the settings only when no set is being fetched, so
+every set maps each CQI with one table. A write to ``CB_DATA7`` stores the
+word and commits the staged beam:
 ``CB_DATA0`` to ``CB_DATA7`` (256 bits, elements 0 to 15) are written to beam
 ``CB_INDEX`` of the codebook, and the B response is sent when both codebook
 halves have been written, in one core cycle. Writes to ``CB_INDEX`` and
@@ -378,7 +381,10 @@ Requests that meet
    * - Read and write of one register in the same cycle
      - The order is free: the read returns the old or the new value.
    * - Command while ``CTRL.ENABLE`` is 0
-     - Not accepted. A set already running completes.
+     - Not accepted, even between the two beats of a command. Commands
+       already accepted complete.
+   * - Swap and the start of a fetch in the same cycle
+     - The set reads the new active table.
 
 Resets
 ------
@@ -419,3 +425,15 @@ outstanding AXI4-Lite transactions with a ``clk_cfg`` reset. After a core
 reset ``cmd_ready`` and ``rpt_tready`` rise when the tables have been cleared.
 After a ``clk_cfg`` reset the AXI4-Lite port opens when any transfer that the
 core was still answering has returned to idle.
+
+A write is cut by a core reset when the core had not taken its request by the
+cycle in which the core closed. If the core's acknowledge and the close are
+seen in the same cycle, the response is OKAY. After an SLVERR the register
+block keeps the written value in ``CB_DATA7``, ``CTRL`` or ``SINRc``.
+
+After a core reset the register block keeps its ``CTRL`` and SINR values while
+the core's copy returns to the defaults, so a read-back can differ from what
+the core uses. Nothing is sent again by itself: software writes ``CTRL`` or
+one SINR entry to copy the whole group again. After a ``clk_cfg`` reset the
+next write to ``CTRL`` or a SINR entry copies the whole group, including the
+entries that the reset returned to their defaults.

@@ -212,9 +212,12 @@ stored, and takes c + c(c-1)/2 cycles for it.
      - 680
      - about 800
 
-At n = 12 the evaluator waits on the last column: 264 lane cycles, then 66
-evaluator cycles for column 11, plus the fetch (n + 3 cycles), the lane and
-evaluator latencies (about 15 cycles) and the ranker's flush. The result
+At n = 12 the lanes finish column 11 at about cycle 273 after the set
+starts. The evaluator is the bottleneck from column 10 on: it ends column 10
+at about cycle 293 and column 11 (66 groups) at 359. With its six-cycle
+latency and the ranker's eight-cycle flush, the eight results are final 373
+cycles after the set starts. The fetch (n + 3 cycles) and the handover to the
+output buffer come on top. The result
 beats leave from the output buffer while the next set runs. The limit is
 600 cycles per set at n = 12 in a sustained run with ``res_tready`` high.
 Sets are not overlapped inside the engine.
@@ -280,12 +283,17 @@ for lane l, both at element pair p. A port returns bits 32p+31 to 32p of the
 word, elements 2p and 2p+1. Every port bit j therefore selects among the
 8N storage bits at position j mod 32 of every element pair of every word.
 
-The file is built as 32 bit slices. Slice j holds those 8N storage flops, the
-four port multiplexers for bit j and the four operand flops of bit j. The read
-path runs from the registered port address (word and pair, decoded inside each
-slice) to the operand flop in exactly one cycle. There is no multicycle path.
-The co-phase term is applied in the next stage, inside the lane. Writes are
-whole words, one clock gate per word.
+The file is built as 32 bit slices. Slice j holds those 8N storage flops and
+the four port multiplexers for bit j. The read path runs from the registered
+port address to the lane operand flop in exactly one cycle. There is no
+multicycle path. The address flops sit in the sequencer: one word address per
+port and one element-pair address shared by the four ports, since both beams
+of both lanes are read at the same pair. Each slice first selects the pair
+within every word, then each port selects its word, with both selects decoded
+inside the slice. The operand flops (32 bits of beam a and 32 of beam c) sit
+at the input of each lane, on the file's edge. The co-phase term is applied in
+the next stage, inside the lane. Writes are whole words, one clock gate per
+word.
 
 Clocks and modes
 ----------------
@@ -328,7 +336,11 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are asynchronous. Each passes through its
 own ``gre_reset_sync``, a two-flop synchronizer followed by a delay line, so
 every reset path inside the block is timed. The second synchronizer flop gives
-the close signal, which closes the domain's ports. The logic reset follows
+the close signal, which closes the domain's ports. In the core it is built as
+three copies, one each for the report port on the west edge, the command and
+result ports on the east edge and the core side of the handshakes, so that
+each ready output has a short path. After a metastable first flop the copies
+can differ by one cycle, which the delay to the logic reset covers. The logic reset follows
 three core cycles later in the core and two ``clk_cfg`` cycles later in the
 control domain. Three core cycles cover the worst phase: the control domain
 samples the close at most two core cycles after it rises and lowers its ready
