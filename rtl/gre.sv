@@ -1,6 +1,6 @@
 // Group rate evaluator top level.
 module gre #(
-  parameter int NUM_CANDIDATES = 12
+  parameter int NUM_CANDIDATES = 16
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

@@ -1,0 +1,41 @@
+# Atitlan-GRE block build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/gre.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: help test ci ci-signoff ci-early signoff signoff-run own-checks clean
+
+help:
+	@echo "make test       CI: sign-off of lock, design, bench and mutants, flow to global placement, equivalence, early checks"
+	@echo "make bench      every bench run in the simulator and in Verilator"
+	@echo "make synth      synthesis of gre"
+	@echo "make flow       layout from the synthesized netlist to GDS"
+	@echo "make signoff    everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
+
+# CI
+test: ci
+
+ci: ci-signoff flow-ci flow-check-fails equivalence ci-early
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-early: $(FLOW_BUILD)/place_gp.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early
+
+# SIGN-OFF
+signoff: flow own-checks signoff-run
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gre
+
+clean:
+	rm -rf build/*
