@@ -1,6 +1,6 @@
 # TOOLS
 GATESYN ?= gatesyn
-LAYPNR ?= laypnr
+PNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
