@@ -1,0 +1,149 @@
+source [file dirname [info script]]/lib.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer $cts_wire_layer
+
+# SRAM CLOCK PINS
+# The tree builder would give the four SRAMs a macro tree of their own,
+# clocked well ahead of the flops. Their clock pins come off the net now and
+# go onto leaf nets of the register tree afterwards.
+proc ungated_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set macro_clocks {}
+foreach macro [find_instances */u_macro] {
+  set iterm [$macro findITerm clk]
+  set source [ungated_source [$iterm getNet]]
+  if {$source eq ""} {
+    fail "the clock of [$macro getName] comes from no port"
+  }
+  lappend macro_clocks $macro $source
+  $iterm disconnect
+}
+
+# TREES
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
+
+# Each SRAM joins the leaf net of the nearest flop on its own clock that no
+# clock gate feeds.
+foreach {macro source} $macro_clocks {
+  set pin [[$macro findITerm clk] getBBox]
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$distance < $best_distance && [ungated_source $net] eq $source} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    fail "no ungated $source leaf net for [$macro getName]"
+  }
+  [$macro findITerm clk] connect $best
+  puts "[$macro getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# INSERTION DELAY
+# Both clocks come from one PLL and are timed together: the faster tree gets
+# buffers at its root until the mean arrivals at the registers agree.
+proc clock_latencies {clock} {
+  set registers [all_registers -clock $clock -edge_triggered]
+  set latencies {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+      -to [get_pins -of_objects $registers -filter "direction == input && is_clock == 0"]] {
+    # A set_max_delay that ignores clock latency reports none.
+    if {![$path is_path_delay]} {
+      lappend latencies [sta::time_sta_ui [$path target_clk_delay]]
+    }
+  }
+  return $latencies
+}
+
+proc latency_summary {clock} {
+  set latencies [lsort -real [clock_latencies $clock]]
+  set total 0.0
+  foreach latency $latencies {
+    set total [expr {$total + $latency}]
+  }
+  set count [llength $latencies]
+  return [list mean [expr {$total / $count}] min [lindex $latencies 0] max [lindex $latencies end] count $count]
+}
+
+estimate_parasitics -placement
+set core_clock [lindex $clock_pins 0]
+set cfg_clock [lindex $clock_pins 1]
+for {set round 0} {$round < 8} {incr round} {
+  set core [latency_summary $core_clock]
+  set cfg [latency_summary $cfg_clock]
+  puts "round $round: $core_clock $core, $cfg_clock $cfg"
+  set difference [expr {[dict get $core mean] - [dict get $cfg mean]}]
+  if {abs($difference) < $cts_balance_tolerance} {
+    break
+  }
+  set early [expr {$difference > 0 ? $cfg_clock : $core_clock}]
+  set port [$block findBTerm $early]
+  set net [$port getNet]
+  set box [$port getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $cts_balance_buffer -buffer_name ${early}_balance_$round \
+    -net_name ${early}_balance_$round -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 1.0}]]
+  estimate_parasitics -placement
+}
+
+# REPAIR AGAINST THE TREE
+set_propagated_clock [all_clocks]
+read_constraints propagated
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set channel [open $build_dir/reports/clock_tree.rpt w]
+foreach clock $clock_pins {
+  set summary [latency_summary $clock]
+  set skew [expr {[dict get $summary max] - [dict get $summary min]}]
+  puts $channel "${clock}_latency_mean_ps [format %.1f [dict get $summary mean]]"
+  puts $channel "${clock}_latency_min_ps [format %.1f [dict get $summary min]]"
+  puts $channel "${clock}_latency_max_ps [format %.1f [dict get $summary max]]"
+  puts $channel "${clock}_skew_ps [format %.1f $skew]"
+}
+close $channel
+
+# The plan aims at 250 to 300 ps and 60 ps of skew; the limits are harder.
+foreach clock $clock_pins {
+  set summary [latency_summary $clock]
+  set skew [expr {[dict get $summary max] - [dict get $summary min]}]
+  if {[dict get $summary max] > $cts_latency_limit || $skew > $cts_skew_limit} {
+    fail "$clock tree: latency up to [format %.0f [dict get $summary max]] ps, skew [format %.0f $skew] ps, limits $cts_latency_limit and $cts_skew_limit ps"
+  }
+  if {[dict get $summary mean] < [lindex $cts_latency_target 0] || [dict get $summary mean] > [lindex $cts_latency_target 1] || $skew > $cts_skew_target} {
+    puts "note: $clock tree outside the plan's aim: mean [format %.0f [dict get $summary mean]] ps, skew [format %.0f $skew] ps"
+  }
+}
+report_clock_skew
+report_stage cts
+save_stage cts

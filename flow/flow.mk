@@ -1,0 +1,164 @@
+# LAYOUT FLOW
+# Stages run in order, each from the previous stage's database. A stage is
+# redone when the content of one of its inputs changes: every input file and
+# every section of the settings is seen through a stamp that holds its hash
+# and is rewritten only when the hash changes.
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+KLAYOUT ?= klayout
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= build/synth/gre_synth.v
+# The flow's SDC leaves scan_en and scan_mode free, so that scan_en gets a
+# buffer tree and shift paths get hold repair; CI also reads the sign-off
+# modes' SDCs.
+FLOW_SDC ?= constraints/gre_flow.sdc
+FLOW_CI_SDCS ?= $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/gre_func.sdc constraints/gre_shift.sdc))
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_THREADS ?= $(or $(THREADS),4)
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+export FLOW_HOME FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_THREADS
+
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+flow_stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .hash,$(1)))
+flow_sections = $(addprefix $(FLOW_STAMPS)/settings/,$(addsuffix .hash,KIT $(1)))
+flow_run = mkdir -p $(FLOW_BUILD)/logs && $(PNR) -no_init -no_splash -exit $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
+  || { tail -n 30 $(FLOW_BUILD)/logs/$(2).log; echo "see $(FLOW_BUILD)/logs/$(2).log"; exit 1; }
+
+.PHONY: flow flow-ci flow-outline flow-picture flow-check flow-check-fails flow-clean flow-gds FORCE
+FORCE:
+
+# CONTENT STAMPS
+$(FLOW_STAMPS)/settings/%.hash: $(FLOW_SETTINGS) FORCE
+	@mkdir -p $(dir $@)
+	@awk -v name="$(subst _, ,$*)" '/^# [A-Z][A-Z ]*$$/ { inside = ($$0 == "# " name) } inside' $< | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/%.hash: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES
+# The SDC sources its neighbours, so every SDC beside it counts.
+FLOW_COMMON := flow/lib.tcl $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+$(FLOW_BUILD)/floorplan.odb: $(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)) \
+    $(call flow_sections,FLOORPLAN MACROS REGIONS PINS TAPS POWER_GRID ROUTING)
+	$(call flow_run,flow/floorplan.tcl,floorplan)
+
+$(FLOW_BUILD)/scan.odb: $(call flow_stamp,flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb) \
+    $(call flow_sections,SCAN REGIONS ROUTING)
+	$(call flow_run,flow/scan.tcl,scan)
+
+$(FLOW_BUILD)/place_gp.odb: $(call flow_stamp,flow/place_gp.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb) \
+    $(call flow_sections,PLACEMENT SCAN REGIONS ROUTING TIMING_REPAIR)
+	$(call flow_run,flow/place_gp.tcl,place_gp)
+
+$(FLOW_BUILD)/place.odb: $(call flow_stamp,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place_gp.odb) \
+    $(call flow_sections,PLACEMENT REGIONS ROUTING TIMING_REPAIR)
+	$(call flow_run,flow/place.tcl,place)
+
+$(FLOW_BUILD)/cts.odb: $(call flow_stamp,flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb) \
+    $(call flow_sections,CLOCK_TREE PINS REGIONS ROUTING TIMING_REPAIR)
+	$(call flow_run,flow/cts.tcl,cts)
+
+$(FLOW_BUILD)/grt.odb: $(call flow_stamp,flow/grt.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb) \
+    $(call flow_sections,REGIONS ROUTING TIMING_REPAIR)
+	$(call flow_run,flow/grt.tcl,grt)
+
+$(FLOW_BUILD)/route.odb: $(call flow_stamp,flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grt.odb) \
+    $(call flow_sections,ROUTING FINISH)
+	$(call flow_run,flow/route.tcl,route)
+
+$(FLOW_BUILD)/eco.odb: $(call flow_stamp,flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb) \
+    $(call flow_sections,REGIONS ROUTING TIMING_REPAIR FINISH)
+	$(call flow_run,flow/eco.tcl,eco)
+
+$(FLOW_BUILD)/final.odb: $(call flow_stamp,flow/final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb) \
+    $(call flow_sections,FINISH)
+	$(call flow_run,flow/final.tcl,final)
+
+FLOW_STAGES := floorplan scan place_gp place cts grt route eco final
+.PHONY: $(addprefix flow-,$(FLOW_STAGES))
+$(foreach stage,$(FLOW_STAGES),$(eval flow-$(stage): $(FLOW_BUILD)/$(stage).odb))
+
+flow: $(FLOW_BUILD)/gre.gds $(FLOW_BUILD)/gre_final.png flow-check
+
+# OUTLINE FROM A NETLIST
+flow-outline: $(FLOW_NETLIST)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PNR) -no_init -no_splash -exit flow/outline.tcl > $(FLOW_BUILD)/logs/outline.log 2>&1
+	@grep -E '^(netlist|set|utilization)' $(FLOW_BUILD)/logs/outline.log
+
+# GDS
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+FLOW_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_BUILD))
+
+# The SRAM models have no layout: their cells stay empty in the GDS.
+$(FLOW_BUILD)/gre.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=gre -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/gre_merge.gds \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	$(KLAYOUT) -zz -rd gds=$(FLOW_BUILD)/gre_merge.gds -rd def_file=$(FLOW_BUILD)/final.def -r flow/gds_pins.py
+	mv $(FLOW_BUILD)/gre_merge.gds $@
+
+flow-gds: $(FLOW_BUILD)/gre.gds
+
+# PICTURES
+# The open OpenROAD draws them from DEF, without a display.
+$(FLOW_BUILD)/gre_%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/picture_$*.log; exit 1; }
+
+flow-picture: $(FLOW_BUILD)/gre_final.png
+
+# CHECKS
+# CI places the design and fails on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an open supply pin, then holds the
+# placement to the floorplan and scan targets.
+flow-ci: $(FLOW_BUILD)/place_gp.odb
+	@for sdc in $(FLOW_CI_SDCS); do \
+	  name=ci_check_$$(basename $$sdc .sdc); \
+	  echo "CI checks with $$sdc"; \
+	  CHECK_SDC=$$sdc $(PNR) -no_init -no_splash -exit flow/ci_check.tcl > $(FLOW_BUILD)/logs/$$name.log 2>&1; \
+	  status=$$?; grep -E '^(CHECK|FLOW)' $(FLOW_BUILD)/logs/$$name.log; \
+	  if [ $$status -ne 0 ]; then echo "see $(FLOW_BUILD)/logs/$$name.log"; exit 1; fi; \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_STAGE=place_gp
+
+FLOW_CHECK_STAGE ?= final
+flow-check: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE).odb
+	CHECK_DEF=$(FLOW_BUILD)/$(FLOW_CHECK_STAGE).def CHECK_SETTINGS=$(FLOW_SETTINGS) \
+	  CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_check.tcl
+
+# The same check on a settings copy whose outline is 1.5 to 1 must fail.
+flow-check-fails: $(FLOW_BUILD)/place_gp.odb
+	@mkdir -p $(FLOW_BUILD)/check_fails
+	sed -e 's/^set target_aspect .*/set target_aspect 1.5/' $(FLOW_SETTINGS) > $(FLOW_BUILD)/check_fails/settings.tcl
+	@if CHECK_DEF=$(FLOW_BUILD)/place_gp.def CHECK_SETTINGS=$(FLOW_BUILD)/check_fails/settings.tcl \
+	    CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_check.tcl > $(FLOW_BUILD)/check_fails/check.log 2>&1; then \
+	  echo "floorplan check passed a wrong aspect"; exit 1; \
+	fi
+	@grep -E '^FAIL aspect' $(FLOW_BUILD)/check_fails/check.log
+	@echo "floorplan check fails on a wrong aspect, as it must"
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# Every stage writes its netlist beside its database.
+$(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;

@@ -1,0 +1,105 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set vt_tags {L R SL}
+set corners {ss ff}
+set corner_files(ss) SS
+set corner_files(ff) FF
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*}
+
+# FLOORPLAN
+# The outline follows the first synthesis at 46% and is frozen at RTL freeze
+# (make flow-outline prints the figures from a netlist).
+set target_utilization 0.46
+set target_aspect 1.4
+set core_width 170.856
+set core_height 122.040
+set core_margin 2.160                    ;# die edge to core, eight rows
+
+# MACROS
+# Columns count from the core's west edge and rows from its south edge. The
+# codebook columns face each other across the channel; the others keep two
+# halos apart.
+set macro_halo 2.0
+set macro_channel 14.040                 ;# between the two codebook halves
+set macro_place {
+  u_codebook/u_sram_lo/u_macro {column 0 row 0 orient MY}
+  u_codebook/u_sram_hi/u_macro {column 1 row 0 orient R0}
+  u_rpt_table/u_sram0/u_macro  {column 2 row 0 orient MY}
+  u_rpt_table/u_sram1/u_macro  {column 2 row 1 orient MY}
+}
+set channel_mouth_depth 4.320            ;# soft blockage north of the codebook channel
+
+# REGIONS
+set rf_pattern u_beam_rf/*
+set rf_density 0.50
+set rf_aspect 1.0
+set rf_west_gap 10.0                      ;# fetch between the macro band and the file
+set rf_padding 1                         ;# sites each side of a file cell
+set lane_patterns {u_lane0/* north u_lane1/* south}
+set lane_density 0.60
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_groups {
+  west  {rpt_*}
+  east  {cmd_* res_*}
+  south {cfg_* rst_core_n rst_cfg_n scan_*}
+}
+set clock_pins {clk_core clk_cfg}
+set clock_pin_pitch 4.320                ;# clock pins beside the middle of the south edge
+
+# TAPS
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.800 offset 2.000}
+set cut_pitch_m6_m7 {0.078 0.078}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set layer_adjustment 0.25
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chain_count 16
+set scan_cfg_chain 15                    ;# the clk_cfg chain; all others take clk_core
+set scan_excluded {u_rst_core_sync/* u_rst_cfg_sync/*}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_latency_target {250 300}         ;# ps
+set cts_skew_target 60
+set cts_latency_limit 350
+set cts_skew_limit 80
+set cts_balance_buffer BUFx4_ASAP7_75t_L
+set cts_balance_tolerance 15            ;# ps between the two mean arrivals
+
+# TIMING REPAIR
+set setup_margin 0
+set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_L
+set max_utilization 85
+
+# FINISH
+set filler_cells {}
+foreach vt $vt_tags {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
