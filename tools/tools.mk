@@ -81,3 +81,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP)_synth.v
 	  --golden-x $(EQ_GOLDEN_X) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --budget $(EQ_BUDGET) --threads $(THREADS)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 20 run.log; exit $$status
+
+# SIMULATION
+# The four-state simulator, called with the sources, include folders, top, seed and plusargs.
+FOUR_STATE_RUN = $(POPPY) sim --threads 1 $(addprefix -I,$(2)) $(1) --top $(3) --seed $(4) $(5)
