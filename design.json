@@ -23,26 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_cfg", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gre_tb",
-    "files": ["model/gre_model_pkg.sv", "tb/gre_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/gre_model_pkg.sv",
+      "tb/gre_tb_pkg.sv",
+      "tb/gre_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=correlation +seed=2",
+      "+test=range +seed=3",
+      "+test=cfg_reset +seed=4",
+      "+test=reset_phases +seed=5",
+      "+test=reset_length +seed=6",
+      "+test=epochs +seed=7",
+      "+test=malformed +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=random +seed=10",
+      "+test=codebook_replace +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/gre_model_pkg.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gre_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_set", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_set",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
