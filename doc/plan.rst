@@ -336,11 +336,12 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are asynchronous. Each passes through its
 own ``gre_reset_sync``, a two-flop synchronizer followed by a delay line, so
 every reset path inside the block is timed. The second synchronizer flop gives
-the close signal, which closes the domain's ports. In the core it is built as
-three copies, one each for the report port on the west edge, the command and
+the close signal, which closes the domain's ports. The core has three such
+synchronizers, one each for the report port on the west edge, the command and
 result ports on the east edge and the core side of the handshakes, so that
-each ready output has a short path. After a metastable first flop the copies
-can differ by one cycle, which the delay to the logic reset covers. The logic reset follows
+each ready output has a short path. After a metastable first flop they can
+resolve one cycle apart, so the delay to the logic reset counts from the last
+of them to close. The logic reset follows
 three core cycles later in the core and two ``clk_cfg`` cycles later in the
 control domain. Three core cycles cover the worst phase: the control domain
 samples the close at most two core cycles after it rises and lowers its ready

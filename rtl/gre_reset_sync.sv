@@ -10,24 +10,23 @@ module gre_reset_sync #(
   output logic              rst_n        // synchronous reset of the logic behind
 );
 
-  logic              sync_meta;
+  logic [COPIES-1:0] sync_meta;
   logic [COPIES-1:0] sync_stable;
   logic [DELAY-1:0]  delay_q;
 
-  // SYNCHRONIZER
-  // The second stage is copied so that each group of ports closes from a flop
-  // of its own near its pins. The copies can differ for one cycle after a
-  // metastable first stage, which the reset delay covers.
+  // SYNCHRONIZERS
+  // Each group of ports closes from a two-flop synchronizer of its own near
+  // its pins. The copies can resolve a metastable first flop one cycle apart.
   always_ff @(posedge clk) begin
-    sync_meta   <= rst_async_n;
-    sync_stable <= {COPIES{sync_meta}};
+    sync_meta   <= {COPIES{rst_async_n}};
+    sync_stable <= sync_meta;
   end
 
   // LOGIC RESET DELAY
-  // The logic enters reset DELAY cycles after the ports close, so the other
-  // clock domain has registered the closing before any state is cleared.
+  // The logic enters reset DELAY cycles after the last copy closes, so the
+  // other clock domain has registered the closing before any state is cleared.
   always_ff @(posedge clk) begin
-    delay_q <= {delay_q[DELAY-2:0], sync_stable[0]};
+    delay_q <= {delay_q[DELAY-2:0], |sync_stable};
   end
 
   // SCAN BYPASS

@@ -6,7 +6,7 @@ related_clocks = [["clk_core", "clk_cfg"]]   # one PLL, aligned edges
 [files]
 synth = "build/synth/gre_synth.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/gre.gds"
 
 # MODES
 [[mode]]
@@ -50,3 +50,30 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rpt_tdata[24]", "rpt_tdata[25]", "rpt_tdata[26]", "rpt_tdata[27]", "rpt_tdata[28]", "rpt_tdata[29]",
+         "rpt_tdata[30]", "rpt_tdata[31]", "rpt_tdata[32]", "rpt_tdata[33]", "rpt_tdata[34]", "rpt_tdata[35]",
+         "rpt_tdata[36]", "rpt_tdata[37]", "rpt_tdata[38]", "rpt_tdata[39]", "rpt_tdata[40]", "rpt_tdata[41]",
+         "rpt_tdata[42]", "rpt_tdata[43]", "rpt_tdata[44]", "rpt_tdata[45]", "rpt_tdata[46]", "rpt_tdata[47]",
+         "rpt_tdata[48]", "rpt_tdata[49]", "rpt_tdata[50]", "rpt_tdata[51]", "rpt_tdata[52]", "rpt_tdata[53]",
+         "rpt_tdata[54]", "rpt_tdata[55]", "rpt_tdata[56]", "rpt_tdata[57]", "rpt_tdata[58]", "rpt_tdata[59]",
+         "rpt_tdata[60]", "rpt_tdata[61]", "rpt_tdata[62]", "rpt_tdata[63]"]
+reason = "report beat bits 63 to 24 are ignored by the interface notes"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2)"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[31]"]
+reason = "result beat bit 31 is reserved and always 0"

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it. Each finding below gives the failing case, its severity, what we
+changed, and the test or run that covers it. Bench runs are named by their
+``+test`` value. The first review's findings are R1 to R11, the second's
+S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Co-phase applied to both beams cancels, so two UEs on one beam with i2
+       0 and 2 correlate to 1.0 instead of 0.
+     - high
+     - The lane forms S + qS with q = conj(phi_a) phi_c by sign and swap,
+       scaled to the 32-port norm.
+     - ``correlation``: equal beams at every i2 difference, random beams
+       against the model.
+   * - R2
+     - A rank weight overflows the Q6.10 score and wraps strong groups.
+     - high
+     - No rank weight. The score is the sum of the members' rates, at most
+       24.0.
+     - ``range``: SINR 0xFFFF with zero correlation, reports of every rank.
+   * - R3
+     - The codebook stacked on the report tables is taller than the core and
+       covers the west pins.
+     - high
+     - Three 84 um macro columns in the south-west, report pins north of
+       them.
+     - CI floorplan check (core height, halos, pin sides, orientation) and
+       the layout picture.
+   * - R4
+     - A ``clk_cfg`` reset alone zeroes the SINR table while ``cmd_ready``
+       stays high, and results go out wrong without an error.
+     - high
+     - The core keeps its own copy of every setting, loaded by handshake.
+     - ``cfg_reset``: a ``clk_cfg`` reset in mid-traffic, results against
+       the model.
+   * - R5
+     - An asynchronously asserted reset reaches flops untimed, gated flops
+       miss it, and SRAM enables can glitch.
+     - high
+     - Synchronizers assert and release on their clock, gate enables are
+       forced on and SRAM enables off in reset.
+     - ``reset_phases`` and ``reset_length``: resets at random phases and in
+       every cycle of a codebook write, codebook read back.
+   * - R6
+     - A port accepts a transfer on the edge where reset takes effect, and
+       the transfer is lost.
+     - medium
+     - Ready outputs close from the second synchronizer flop, before the
+       logic enters reset, until initialization ends.
+     - ``reset_phases``: each reset in each cycle of a handshake on every
+       interface, nothing accepted and lost.
+   * - R7
+     - A core reset during a codebook write answers SLVERR although the line
+       was written.
+     - medium
+     - No core-bound access is accepted during a core reset. A cut access
+       answers SLVERR and the beam is wholly old or wholly new.
+     - ``reset_phases``: both outcomes accepted, a mixed beam rejected.
+   * - R8
+     - Clearing the fill table at each swap drops UEs that report less often,
+       and a cleared entry correlates as beam 0.
+     - medium
+     - A copy sweep after each swap. An invalid candidate has SINR 0 and an
+       all-zero beam.
+     - ``epochs``: UEs on report periods of 1, 2 and 4 epochs and UEs that
+       never report.
+   * - R9
+     - The IR-drop limit was taken at 0.7 V.
+     - medium
+     - IR drop is judged at SS, 2 percent of 0.63 V.
+     - Sign-off ``ir`` check at SS.
+   * - R10
+     - Choosing N by cell count alone could pick N = 11 and leave the n = 12
+       workload unmeasurable.
+     - medium
+     - N is chosen from 12 to 16.
+     - Trial synthesis record, with the cell count at each N tried.
+   * - R11
+     - A 10 percent derate on the typical-only SRAM views understates their
+       SS delay, and the register-file budget left out the gated clock
+       branches.
+     - medium
+     - The constraints derate the SRAMs 40 percent late at SS and 22 percent
+       early at FF. The register-file read budget is about 815 ps.
+     - Placed and routed timing reports of the SRAM and register-file paths
+       in the run records.
+   * - S1
+     - A fetch between the writes of a beam's two 128-bit lines reads new
+       elements 0 to 7 and old 8 to 15.
+     - high
+     - The register block stages all 256 bits. The core writes both codebook
+       SRAMs in one cycle, outside a set's fetch.
+     - ``codebook_replace``: a beam replaced while sets run, each set sees it
+       wholly old or wholly new.
+   * - S2
+     - Ready outputs driven from the first synchronizer flop can change late
+       after a metastable sample.
+     - high
+     - The close signal comes from the second flop, and the logic reset three
+       core cycles later.
+     - ``reset_phases``: ready falls two cycles after assertion in every
+       phase, and nothing is accepted and lost.
+   * - S3
+     - A reset discards accepted commands and partial replies, and a B
+       response, without a rule for the other side.
+     - medium
+     - The interface notes state what each reset discards and that the
+       scheduler and the NoC bridge discard their outstanding state with it.
+     - ``reset_phases`` and ``cfg_reset`` check the documented outcomes.
+   * - S4
+     - One misplaced ``cmd_last`` misaligns every later command if the
+       receiver counts two beats.
+     - high
+     - A command always ends at ``cmd_last``. Surplus beats are discarded and
+       each malformed command gets one error reply.
+     - ``malformed``: a one-beat command followed by good ones, a missing
+       ``cmd_last``, counts out of range.
+   * - S5
+     - A ``clk_cfg``-registered ready can accept a core-bound write after the
+       core reset has begun.
+     - high
+     - The core logic enters reset three core cycles after its ports close,
+       after the control domain has lowered its readies.
+     - ``reset_length`` and ``reset_phases``: core resets in every phase of
+       ``clk_cfg`` against core-bound writes.
+   * - S6
+     - The correlation norm was undefined, and a plain shift gives 0.969 for
+       two UEs on one beam of amplitude 127.
+     - medium
+     - The standard codebook has elements of norm 5525, and the lane scales
+       by 9005 / 2^36, so one beam gives exactly 1.0, 0.5 and 0.
+     - ``correlation`` and the model's self-test on the standard codebook.
