@@ -8,6 +8,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 file mkdir $build_dir/reports
 source [file dirname [info script]]/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port that switches meets one buffer of its own, so the outside sees
+# one cell's load and drive.
+buffer_ports -inputs -outputs
+
 # The scan enable reaches every flop: repair gives it a buffer tree of its own.
 estimate_parasitics -placement
 repair_design

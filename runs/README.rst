@@ -1,0 +1,47 @@
+Run records
+===========
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (SS, setup) and the fast corner (FF, hold) in functional mode.
+A figure marked (flow) is the layout flow's own analysis; one marked (sign-off)
+is the sign-off command's, on parasitics that it extracted itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Trial synthesis <trial_synthesis.rst>`_, N = 12 to 16
+     - 616721b
+     - synthesis
+     - 0 to +4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 9,528 at N = 16, macros included
+   * - `First layout <first_layout.rst>`_, N = 12
+     - 616721b
+     - GDS
+     - +28.0 (flow)
+     - 0
+     - +11.5 (flow)
+     - 188 edges by one track
+     - 0
+     - 8,447 synthesized
+   * - `First sign-off <signoff_1.rst>`_, N = 16
+     - a64d83c
+     - whole sign-off
+     - +35.4 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 7,497 cells, 3,511 macros
