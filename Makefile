@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/gre.toml
@@ -18,6 +19,7 @@ help:
 	@echo "make bench      every bench run in the simulator and in Verilator"
 	@echo "make synth      synthesis of gre"
 	@echo "make flow       layout from the synthesized netlist to GDS"
+	@echo "make views      hand-off views: GDS, LEF, netlist, Liberty and SPEF at SS and FF, constraints"
 	@echo "make signoff    everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
 # CI
@@ -32,7 +34,13 @@ ci-early: $(FLOW_BUILD)/place_gp.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early
 
 # SIGN-OFF
-signoff: flow own-checks signoff-run
+signoff: flow views own-checks signoff-run
+
+# The IR-drop feed points follow the routed M7 straps; regenerate after a
+# change of the power grid and commit the result.
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/final.odb
+	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/gre_power.toml
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gre

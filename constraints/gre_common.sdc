@@ -54,7 +54,10 @@ foreach gre_macro {fakeram_256x128 fakeram7_256x32} {
 }
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's own timing views leave the driver out, since the SoC times its own.
+if {![info exists ::gre_block_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -86,7 +86,7 @@ FLOW_STAGES := floorplan scan place_gp place cts grt route eco final
 .PHONY: $(addprefix flow-,$(FLOW_STAGES))
 $(foreach stage,$(FLOW_STAGES),$(eval flow-$(stage): $(FLOW_BUILD)/$(stage).odb))
 
-flow: $(FLOW_BUILD)/gre.gds $(FLOW_BUILD)/gre_final.png flow-check
+flow: $(FLOW_BUILD)/gre.gds $(FLOW_BUILD)/gre_final.png $(FLOW_BUILD)/gre_final_cells.png flow-check
 
 # OUTLINE FROM A NETLIST
 flow-outline: $(FLOW_NETLIST)
@@ -123,7 +123,16 @@ $(FLOW_BUILD)/gre_%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/picture_$*.log; exit 1; }
 
-flow-picture: $(FLOW_BUILD)/gre_final.png
+$(FLOW_BUILD)/gre_%_cells.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PICTURE_WIRES=0 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_$*_cells.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/picture_$*_cells.log; exit 1; }
+
+# The committed picture in doc/ is made by this rule.
+doc/gre_layout.png: $(FLOW_BUILD)/gre_final_cells.png
+	cp $< $@
+
+flow-picture: $(FLOW_BUILD)/gre_final.png $(FLOW_BUILD)/gre_final_cells.png
 
 # CHECKS
 # CI places the design and fails on an unconstrained endpoint, a constraint
@@ -162,3 +171,21 @@ flow-clean:
 
 # Every stage writes its netlist beside its database.
 $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, and a Liberty model and SPEF for each corner, each
+# corner in a session of its own; the constraints go along as they are.
+VIEW_CORNERS := ss ff
+VIEW_DIR := $(FLOW_BUILD)/views
+
+$(VIEW_DIR)/gre_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl constraints/gre_func.sdc constraints/gre_common.sdc
+	mkdir -p $(VIEW_DIR)
+	CHECK_SDC=constraints/gre_func.sdc VIEW_CORNER=$* VIEW_CORNERS="$(VIEW_CORNERS)" SIGNOFF_ROLE=$(if $(filter ss,$*),slow,fast) \
+	  $(PNR) -no_init -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+
+.PHONY: views
+views: $(addprefix $(VIEW_DIR)/gre_,$(addsuffix .lib,$(VIEW_CORNERS))) $(FLOW_BUILD)/gre.gds
+	cp $(FLOW_BUILD)/gre.gds $(VIEW_DIR)/gre.gds
+	cp constraints/gre_common.sdc constraints/gre_func.sdc constraints/gre_shift.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)

@@ -10,9 +10,14 @@ foreach macro $macro_masters {
 # DEF.
 read_def $::env(PICTURE_DEF)
 
-# Supply straps and rails would hide the cells and signal wires.
+# Supply straps and rails would hide the cells and signal wires. The
+# placement view leaves out the wires as well.
+set hidden {{Nets/Power} {Nets/Ground} {Misc/Instances/Pin Names} {Instances/Physical/Fill cell}}
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+  lappend hidden {Nets/Signal} {Nets/Clock}
+}
 set options {}
-foreach control {{Nets/Power} {Nets/Ground} {Misc/Instances/Pin Names} {Instances/Physical/Fill cell}} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
