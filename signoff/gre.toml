@@ -1,4 +1,4 @@
-include = "signoff/gre.limits.toml"
+include = ["signoff/gre.limits.toml", "signoff/gre_power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk_core", "clk_cfg"]]   # one PLL, aligned edges
