@@ -241,11 +241,19 @@ module gre_csr #(
       if (write_is_cb_index) begin
         cb_index_q <= write_data_q[7:0];
       end
-      if (write_is_cb_data) begin
-        cb_data_q[32*write_word_q[2:0] +: 32] <= write_data_q;
+
+      // Each word is written under its own decode. A part-select write at a
+      // variable offset comes back from Yosys as a select at a negative
+      // offset, which the two-state simulator reads wrongly.
+      for (int word = 0; word < 8; word++) begin
+        if (write_is_cb_data && write_word_q[2:0] == 3'(word)) begin
+          cb_data_q[32*word +: 32] <= write_data_q;
+        end
       end
-      if (write_is_sinr) begin
-        sinr_q[16*write_word_q[3:0] +: 16] <= write_data_q[15:0];
+      for (int entry = 0; entry < 16; entry++) begin
+        if (write_is_sinr && write_word_q[3:0] == 4'(entry)) begin
+          sinr_q[16*entry +: 16] <= write_data_q[15:0];
+        end
       end
     end
   end
