@@ -85,3 +85,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP)_synth.v
 # SIMULATION
 # The four-state simulator, called with the sources, include folders, top, seed and plusargs.
 FOUR_STATE_RUN = $(POPPY) sim --threads 1 $(addprefix -I,$(2)) $(1) --top $(3) --seed $(4) $(5)
+
+# LAYOUT HOOK
+FLOW_TOOL_HOOK ?= tools/pnr_hook.tcl
+export FLOW_TOOL_HOOK
