@@ -39,7 +39,10 @@ foreach macro [find_instances */u_macro] {
 }
 
 # TREES
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
+# The register clock pins may see at most 60 ps of slew at the typical
+# corner. The tree builder's own options for that come from the tool hook.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels \
+  {*}$cts_tool_options
 
 # Each SRAM joins the leaf net of the nearest flop on its own clock that no
 # clock gate feeds.

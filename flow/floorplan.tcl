@@ -114,10 +114,17 @@ proc fence {name insts llx lly urx ury} {
   puts "$name: [llength $insts] cells, [format %.0f [instances_area $insts]] um2 in [format {%.1f %.1f %.1f %.1f} $llx $lly $urx $ury]"
 }
 
+# The lane operand flops end the one-cycle read, so they join the file's
+# region: each read multiplexer then drives its operand flop over a short net.
 set rf_cells [find_instances $rf_pattern]
 if {[llength $rf_cells] == 0} {
   fail "no register file cells match $rf_pattern"
 }
+set operand_cells [find_instances $rf_operand_pattern]
+if {[llength $operand_cells] != 128} {
+  fail "[llength $operand_cells] lane operand flops match $rf_operand_pattern, 128 expected"
+}
+lappend rf_cells {*}$operand_cells
 set rf_area [instances_area $rf_cells]
 set rf_height [snap [expr {sqrt($rf_area / $rf_density / $rf_aspect)}] $row_height]
 set rf_width [snap [expr {$rf_height * $rf_aspect}] $site_width]
@@ -126,11 +133,83 @@ set rf_lly [snap [expr {$core_lly + ($core_height - $rf_height) / 2}] $row_heigh
 set rf_urx [expr {$rf_llx + $rf_width}]
 set rf_ury [expr {$rf_lly + $rf_height}]
 set rf_middle [snap [expr {($rf_lly + $rf_ury) / 2}] $row_height]
-fence rf $rf_cells $rf_llx $rf_lly $rf_urx $rf_ury
+
+# REGISTER FILE SLICES
+# Slice j is the fan-in cone of the four operand flops of bit j: their read
+# multiplexers and the storage flops behind them. Each slice gets a fence of
+# its own inside the file's square, so that no net from a storage flop to an
+# operand flop leaves its slice. Cells in the cones of several slices (the
+# address decode) stay free to sit between them.
+proc operand_cone {flop} {
+  set cone {}
+  set storage {}
+  set pending [list [[$flop findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        if {[string match u_beam_rf/* [plain_name [$inst getName]]]} {
+          lappend storage $inst
+        }
+        continue
+      }
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [list $cone $storage]
+}
+
+set slice_cells [dict create]
+set cone_owner [dict create]
+foreach flop $operand_cells {
+  if {![regexp {operand_[ac]_q\[([0-9]+)\]} [plain_name [$flop getName]] -> bit]} {
+    fail "no bit index in [$flop getName]"
+  }
+  lassign [operand_cone $flop] cone storage
+  dict lappend slice_cells $bit $flop {*}$storage
+  foreach inst $cone {
+    dict lappend cone_owner [$inst getName] $bit
+  }
+}
+foreach {name bits} $cone_owner {
+  set bits [lsort -unique $bits]
+  if {[llength $bits] == 1} {
+    dict lappend slice_cells [lindex $bits 0] [[ord::get_db_block] findInst $name]
+  }
+}
+
+set slice_width [snap [expr {$rf_width / $rf_slice_columns}] $site_width]
+set slice_height [snap [expr {$rf_height / (32 / $rf_slice_columns)}] $row_height]
+foreach bit [lsort -integer [dict keys $slice_cells]] {
+  set cells [lsort -unique [dict get $slice_cells $bit]]
+  set column [expr {$bit % $rf_slice_columns}]
+  set row [expr {$bit / $rf_slice_columns}]
+  set llx [expr {$rf_llx + $column * $slice_width}]
+  set lly [expr {$rf_lly + $row * $slice_height}]
+  fence slice$bit $cells $llx $lly [expr {$llx + $slice_width}] [expr {$lly + $slice_height}]
+}
+if {[dict size $slice_cells] != 32} {
+  fail "[dict size $slice_cells] register file slices found, 32 expected"
+}
 pad_register_file
 
 foreach {pattern half} $lane_patterns {
-  set cells [find_instances $pattern]
+  set cells [lmap inst [find_instances $pattern] {expr {[$inst getGroup] eq "NULL" ? $inst : [continue]}}]
   if {[llength $cells] == 0} {
     fail "no lane cells match $pattern"
   }

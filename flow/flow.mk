@@ -44,7 +44,7 @@ $(FLOW_STAMPS)/%.hash: % FORCE
 
 # STAGES
 # The SDC sources its neighbours, so every SDC beside it counts.
-FLOW_COMMON := flow/lib.tcl $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+FLOW_COMMON := flow/lib.tcl $(FLOW_TOOL_HOOK) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 $(FLOW_BUILD)/floorplan.odb: $(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)) \
     $(call flow_sections,FLOORPLAN MACROS REGIONS PINS TAPS POWER_GRID ROUTING)

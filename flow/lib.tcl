@@ -5,6 +5,11 @@ foreach name {FLOW_SETTINGS FLOW_BUILD FLOW_NETLIST FLOW_SDC} {
   }
 }
 source $::env(FLOW_SETTINGS)
+
+# Options that only the place-and-route tool knows come from its hook file.
+if {[info exists ::env(FLOW_TOOL_HOOK)] && $::env(FLOW_TOOL_HOOK) ne ""} {
+  source $::env(FLOW_TOOL_HOOK)
+}
 set build_dir $::env(FLOW_BUILD)
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(FLOW_SDC)}]
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
@@ -89,12 +94,17 @@ proc pad_register_file {{sites ""}} {
   if {$sites eq ""} {
     set sites $rf_padding
   }
-  set group [[ord::get_db_block] findGroup rf_group]
-  if {$group eq "NULL"} {
-    return
+  set names {}
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[string match slice* [$group getName]]} {
+      foreach inst [$group getInsts] {
+        lappend names [$inst getName]
+      }
+    }
   }
-  set names [lmap inst [$group getInsts] {$inst getName}]
-  set_placement_padding -instances $names -left $sites -right $sites
+  if {[llength $names] > 0} {
+    set_placement_padding -instances $names -left $sites -right $sites
+  }
 }
 
 proc save_stage {stage} {

@@ -35,6 +35,8 @@ set channel_mouth_depth 4.320            ;# soft blockage north of the codebook 
 
 # REGIONS
 set rf_pattern u_beam_rf/*
+set rf_operand_pattern {u_lane*/operand_*}
+set rf_slice_columns 8                   ;# slices in rows of eight, four rows
 set rf_density 0.50
 set rf_aspect 1.0
 set rf_west_gap 10.0                      ;# fetch between the macro band and the file
@@ -66,7 +68,7 @@ set cut_pitch_m6_m7 {0.078 0.078}
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7                  ;# clock wires on M5 and above, as planned
 set top_routing_layer M7
 set layer_adjustment 0.25
 
@@ -83,6 +85,8 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
+set cts_sink_slew 75                    ;# ps at SS, about 54 ps at TT
+set cts_tool_options {}
 set cts_latency_target {250 300}         ;# ps
 set cts_skew_target 60
 set cts_latency_limit 350
