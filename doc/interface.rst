@@ -236,8 +236,12 @@ The AXI4-Lite slave accepts one write and one read at a time. A write is taken
 when both ``cfg_awvalid`` and ``cfg_wvalid`` have been seen high: the slave
 then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle, two
 ``clk_cfg`` cycles after it first sees both. ``cfg_arready`` rises one cycle
-after ``cfg_arvalid`` is seen, and ``cfg_rvalid`` one cycle later. Address bits
-1:0 are ignored. The response is OKAY (0) or SLVERR (2).
+after ``cfg_arvalid`` is seen, and ``cfg_rvalid`` one cycle later. A write to
+``CTRL``, ``SINRc`` or ``CB_DATA7`` that was held off while the core was closed
+or initializing is taken at the first ``clk_cfg`` edge after the first
+``clk_core`` edge at which ``rpt_tready`` and ``cmd_ready`` are high again, or
+two ``clk_cfg`` cycles after both valids were first seen if that is later.
+Address bits 1:0 are ignored. The response is OKAY (0) or SLVERR (2).
 
 A write with ``cfg_wstrb`` other than 4'hF, a write to a read-only register,
 and any access to an address not in the table below return SLVERR and change

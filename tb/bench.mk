@@ -10,7 +10,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # test:seed, one bench run each
 BENCH_RUNS := workload:1 correlation:2 range:3 cfg_reset:4 reset_phases:5 reset_length:6 \
-              epochs:7 malformed:8 backpressure:9 random:10 codebook_replace:11 random:12
+              epochs:7 malformed:8 backpressure:9 random:10 codebook_replace:11 write_timing:12
 BENCH_PERIOD_NS := 1
 
 BENCH_BUILD := build/tb

@@ -203,6 +203,8 @@ module gre_tb;
   int response_delay = 0;              // largest random delay of bready and rready
   bit hold_bready = 1'b0;
   bit hold_rready = 1'b0;
+  bit valids_together = 1'b0;          // raise cfg_awvalid and cfg_wvalid in the same cycle
+  int write_linger = 0;                // clk_cfg edges that the valids stay high after a control reset closes the port
 
   class axi_request;
     bit [15:0] address;
@@ -230,6 +232,8 @@ module gre_tb;
       resets = board.cfg_resets;
       start = core_cycle;
       address_lead = $urandom_range(2) - 1;
+      if (valids_together)
+        address_lead = 0;
       request.completed = 1'b0;
       request.response = 2'd3;
       cfg_awaddr = request.address;
@@ -246,6 +250,11 @@ module gre_tb;
         cfg_awvalid = 1'b1;
         cfg_wvalid = 1'b1;
       end
+
+      // A master may keep its valids high through a reset of the slave, which
+      // must then take nothing.
+      if (resets != board.cfg_resets && write_linger > 0)
+        cfg_tick(write_linger);
       cfg_awvalid = 1'b0;
       cfg_wvalid = 1'b0;
       if (board.aw_fire_edge == core_cycle) begin

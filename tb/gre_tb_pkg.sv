@@ -172,6 +172,8 @@ package gre_tb_pkg;
     bit write_valid_seen = 1'b0;
     int held_core_writes = 0;          // core-bound writes accepted only after a core reset ended
     int open_outcomes = 0;             // replies for which the timing allowed more than one outcome
+    int latency_checks [3];            // writes taken at once, writes held off by the core, reads
+    int held_after_open [2];           // held writes taken one and two core edges after the core ports opened
 
     function void summary();
       $display("summary: %0d replies, %0d of them with more than one allowed outcome", replies_checked, open_outcomes);
@@ -179,6 +181,8 @@ package gre_tb_pkg;
                core_resets, cfg_resets, close_checks[0], close_checks[1], close_checks[2], close_checks[3], close_checks[4]);
       $display("summary: %0d core-bound writes answered SLVERR across a core reset, %0d held off until the core was ready",
                core_write_errors, held_core_writes);
+      $display("summary: accept latency checked on %0d writes taken at once, %0d held off by the core (%0d/%0d taken one/two clk_core cycles after the core ports opened) and %0d reads",
+               latency_checks[0], latency_checks[1], held_after_open[0], held_after_open[1], latency_checks[2]);
     endfunction
 
     function void fail(string message);
@@ -299,6 +303,8 @@ package gre_tb_pkg;
     longint core_close_edge = -100;
     longint core_assert_edge = -100;
     longint core_open_edge = 0;
+    bit core_open_at_close = 1'b0;     // the core had opened before the latest close
+    bit block_core_open = 1'b0;        // the core as open or not to the register block at the previous edge
     int core_resets = 0;
     bit core_was_high [3];               // rpt_tready, cmd_ready, res_tvalid before the first reset edge
     bit core_fired_first [3];
@@ -307,6 +313,8 @@ package gre_tb_pkg;
     bit cfg_quiet = 1'b1;
     longint cfg_quiet_until = 0;
     longint cfg_close_edge = -100;
+    longint cfg_logic_edge = 0;        // first edge at which the register block runs after its reset
+    int cfg_parity = 0;                // clk_cfg edges are the core edges of this parity
     int cfg_resets = 0;
     bit cfg_was_high [2];                // cfg_bvalid, cfg_rvalid before the first reset edge
     bit checks_enabled = 1'b0;
@@ -322,6 +330,14 @@ package gre_tb_pkg;
     bit [1:0] b_response_seen;
     bit [31:0] r_data_seen;
     bit [1:0] r_response_seen;
+
+    // ACCEPT LATENCY
+    longint write_both_start = 0;      // edge at which both write valids were first seen
+    bit write_both_seen = 1'b0;
+    bit write_decode_open = 1'b0;      // core open at the register block when it decoded the write
+    longint read_valid_start = 0;
+    bit read_valid_seen = 1'b0;
+    longint rvalid_due_edge = -1;
 
     // MODEL STATE: AXI4-LITE
     bit write_outstanding = 1'b0;
@@ -705,8 +721,55 @@ package gre_tb_pkg;
       end
       core_quiet = (core_low_edges >= 2) || (edge_index < core_quiet_until);
 
+      // The register block sees the core open one edge before the ready
+      // outputs are seen high, and closed from the edge after the close.
+      block_core_open = core_open || (core_open_at_close && core_close_edge >= edge_index - 1);
+      if (write_both_seen && edge_index == write_both_start + 3)
+        write_decode_open = block_core_open;
+
       if (port.cfg_edge)
         monitor_cfg_edge(edge_index);
+    endfunction
+
+    function longint next_cfg_edge(longint edge_index);
+      return ((edge_index + 1) % 2 == cfg_parity) ? edge_index + 1 : edge_index + 2;
+    endfunction
+
+    // A write is taken two clk_cfg cycles after both valids are first seen. A
+    // core-bound write that the closed or initializing core held off is taken
+    // at the first clk_cfg edge after the core ports open, if that is later.
+    function void check_write_latency(longint edge_index, bit core_bound);
+      longint expected = write_both_start + 4;
+      if (!checks_enabled || write_both_start < cfg_logic_edge)
+        return;
+      if (core_bound && !write_decode_open) begin
+        if (!core_open) begin
+          fail($sformatf("write to 0x%03h held off by the core was taken before the core ports opened", port.cfg_awaddr));
+          return;
+        end
+        if (next_cfg_edge(core_open_edge) > expected)
+          expected = next_cfg_edge(core_open_edge);
+        latency_checks[1]++;
+        if (edge_index == expected && edge_index - core_open_edge <= 2)
+          held_after_open[edge_index - core_open_edge - 1]++;
+      end else
+        latency_checks[0]++;
+      if (edge_index != expected)
+        fail($sformatf("write to 0x%03h taken %0d core cycles after both valids were seen, expected %0d%s",
+                       port.cfg_awaddr, edge_index - write_both_start, expected - write_both_start,
+                       (core_bound && !write_decode_open) ? $sformatf(" (core ports open since cycle %0d)", core_open_edge) : ""));
+    endfunction
+
+    function void check_read_latency(longint edge_index);
+      if (!checks_enabled || read_valid_start < cfg_logic_edge)
+        return;
+      latency_checks[2]++;
+      if (edge_index != read_valid_start + 2)
+        fail($sformatf("cfg_arready high %0d core cycles after cfg_arvalid was seen, expected 2",
+                       edge_index - read_valid_start));
+      if (port.cfg_rvalid)
+        fail("cfg_rvalid high in the cycle of the read address handshake");
+      rvalid_due_edge = edge_index + 2;
     endfunction
 
     function int swaps_accepted_before(longint edge_index);
@@ -766,6 +829,7 @@ package gre_tb_pkg;
     // the core's settings. It is applied at the close, two edges after assertion.
     function void flush_core(longint edge_index);
       core_close_edge = edge_index;
+      core_open_at_close = core_open;
       core_open = 1'b0;
       core_resets++;
       expected_commands.delete();
@@ -805,9 +869,20 @@ package gre_tb_pkg;
       if (cfg_low_edges == 0 && cfg_reset_sampled)
         cfg_was_high = '{port.cfg_bvalid && !port.cfg_bready, port.cfg_rvalid && !port.cfg_rready};
 
+      cfg_parity = edge_index % 2;
       if (port.cfg_awvalid && !write_valid_seen)
         write_valid_start = edge_index;
       write_valid_seen = port.cfg_awvalid && !(port.cfg_awready && port.cfg_wready && port.cfg_wvalid);
+      if (port.cfg_awvalid && port.cfg_wvalid && !write_both_seen) begin
+        write_both_start = edge_index;
+        write_decode_open = 1'b0;
+      end
+      write_both_seen = port.cfg_awvalid && port.cfg_wvalid && !(port.cfg_awready && port.cfg_wready);
+      if (port.cfg_arvalid && !read_valid_seen)
+        read_valid_start = edge_index;
+      read_valid_seen = port.cfg_arvalid && !port.cfg_arready;
+      if (checks_enabled && edge_index == rvalid_due_edge && !cfg_quiet && !port.cfg_rvalid)
+        fail("cfg_rvalid not high one clk_cfg cycle after the read address handshake");
 
       // write address and data are taken together
       if (checks_enabled && !cfg_quiet && (port.cfg_awready != port.cfg_wready))
@@ -815,9 +890,11 @@ package gre_tb_pkg;
       if (checks_enabled && (port.cfg_awready || port.cfg_wready) && !(port.cfg_awvalid && port.cfg_wvalid))
         fail("write taken before both cfg_awvalid and cfg_wvalid were high");
       if (aw_fire && w_fire) begin
+        register_kind_t kind = register_kind(port.cfg_awaddr);
         aw_fire_edge = edge_index;
         if (write_outstanding)
           fail("second write accepted before the first one's response");
+        check_write_latency(edge_index, kind == REG_SETTINGS || kind == REG_COMMIT);
         accept_write(edge_index);
       end
       if (b_fire) begin
@@ -831,6 +908,7 @@ package gre_tb_pkg;
 
       if (ar_fire) begin
         ar_fire_edge = edge_index;
+        check_read_latency(edge_index);
         if (read_outstanding)
           fail("second read accepted before the first one's data");
         read_outstanding = 1'b1;
@@ -854,6 +932,8 @@ package gre_tb_pkg;
       end else begin
         if (cfg_low_edges >= 2)
           cfg_quiet_until = edge_index + 6;
+        if (cfg_low_edges >= 1)
+          cfg_logic_edge = edge_index + 8;
         cfg_low_edges = 0;
       end
       cfg_quiet = (cfg_low_edges >= 2) || (edge_index < cfg_quiet_until);
@@ -872,6 +952,9 @@ package gre_tb_pkg;
       end
       write_outstanding = 1'b0;
       read_outstanding = 1'b0;
+      write_both_seen = 1'b0;
+      read_valid_seen = 1'b0;
+      rvalid_due_edge = -1;
       reset_registers();
     endfunction
 

@@ -839,6 +839,99 @@
     join
   endtask
 
+  // 12. WRITE ACCEPTANCE AROUND RESETS
+  // Sends one command and fails unless the port takes it within the limit.
+  task automatic expect_command_taken(output bit taken, input int limit = 400);
+    longint start = core_cycle;
+    taken = 1'b1;
+    send_command(4, random_ues(4, 0, 31));
+    while (board.command_queue.size() > 0 || cmd_valid) begin
+      if (core_cycle - start > limit) begin
+        fail($sformatf("command not taken within %0d cycles of being offered", limit));
+        taken = 1'b0;
+        return;
+      end
+      core_tick();
+    end
+    settle_commands();
+  endtask
+
+  task automatic test_write_timing();
+    int beams [$] = '{21, 42, 84, 168};
+    int held_before;
+    bit taken;
+    cycle_limit = 150000;
+    start_run();
+    load_standard(beams);
+    report_population(0, 31, beams);
+
+    // Core-bound writes offered while a core reset closes the core or it
+    // initializes, in every clk_core phase of the reopening and every clk_cfg
+    // cycle of the offer. The commit restages beam 168 unchanged.
+    held_before = board.latency_checks[1];
+    for (int round = 0; round < 32; round++) begin
+      int length = 8 + round % 4;
+      int offer = 3 + round / 4 + ((round % 8 >= 4) ? 100 : 0);
+      bit [15:0] address = (round % 3 == 0) ? ADDR_CTRL : (round % 3 == 1) ? ADDR_SINR0 + 4*(round % 16) : ADDR_CB_DATA7;
+      bit [31:0] data = board.register_value[address];
+      fork
+        begin
+          bit [1:0] response;
+          bit completed;
+          cfg_tick(offer);
+          axi_write(address, data, response, completed);
+          if (!completed || response != OKAY)
+            fail($sformatf("write to 0x%03h held off by a core reset did not complete with OKAY", address));
+        end
+        begin
+          core_tick();
+          #(random_phase());
+          pulse_reset(1'b1, 1'b0, length, 0);
+        end
+      join
+      wait_both_open();
+    end
+    if (board.latency_checks[1] - held_before < 32 || board.held_after_open[0] == 0 || board.held_after_open[1] == 0)
+      fail($sformatf("testbench: %0d held-off writes checked (%0d/%0d one/two cycles after the open), expected 32 of both kinds",
+                     board.latency_checks[1] - held_before, board.held_after_open[0], board.held_after_open[1]));
+    report_population(0, 31, beams);
+    expect_command_taken(taken);
+    if (!taken)
+      return;
+
+    // A CTRL write of 0 whose acceptance falls in the cycle that a control
+    // reset closes the port. The valids stay high one edge past the close.
+    // Nothing is taken, so commands must still be accepted afterwards.
+    valids_together = 1'b1;
+    write_linger = 1;
+    for (int round = 0; round < 8; round++) begin
+      bit [31:0] value;
+      fork
+        begin
+          bit [1:0] response;
+          bit completed;
+          axi_write(ADDR_CTRL, 32'h0, response, completed);
+          if (completed)
+            fail("CTRL write taken although a control reset closed the port in its accept cycle");
+        end
+        begin
+          // asserted before the clk_cfg edge that first sees the valids
+          wait (cfg_awvalid && cfg_wvalid);
+          #(period * (10 + $urandom_range(150)) / 100.0);
+          pulse_reset(1'b0, 1'b1, 0, 8 + 2*(round % 4));
+        end
+      join
+      wait_both_open();
+      read_register(ADDR_CTRL, value);
+      expect_command_taken(taken);
+      if (!taken)
+        return;
+    end
+    valids_together = 1'b0;
+    write_linger = 0;
+    read_all_registers();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -852,6 +945,7 @@
       "backpressure": test_backpressure();
       "random": test_random();
       "codebook_replace": test_codebook_replace();
+      "write_timing": test_write_timing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
