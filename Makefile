@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help test ci ci-signoff ci-early signoff signoff-run own-checks clean
 
 help:
-	@echo "make test       CI: sign-off of lock, design, bench and mutants, flow to global placement, equivalence, early checks"
+	@echo "make test       CI: sign-off of lock, design, bench, coverage and mutants, flow to global placement, equivalence, early checks"
 	@echo "make bench      every bench run in the simulator and in Verilator"
 	@echo "make synth      synthesis of gre"
 	@echo "make flow       layout from the synthesized netlist to GDS"
@@ -28,7 +28,7 @@ test: ci
 ci: ci-signoff flow-ci flow-check-fails equivalence ci-early
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-early: $(FLOW_BUILD)/place_gp.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early
