@@ -42,7 +42,7 @@ foreach macro [find_instances */u_macro] {
 # The register clock pins may see at most 60 ps of slew at the typical
 # corner. The tree builder's own options for that come from the tool hook.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels \
-  {*}$cts_tool_options
+  -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
 
 # Each SRAM joins the leaf net of the nearest flop on its own clock that no
 # clock gate feeds.
@@ -67,6 +67,14 @@ foreach {macro source} $macro_clocks {
   }
   [$macro findITerm clk] connect $best
   puts "[$macro getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+
+  # An SRAM clock pin loads its leaf as much as fifty flops do, so the
+  # leaf's buffer is made the strongest of the tree.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      replace_cell [$iterm getInst] $cts_sram_leaf_buffer
+    }
+  }
 }
 
 # INSERTION DELAY

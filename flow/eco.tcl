@@ -59,7 +59,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   global_route -end_incremental
   puts "ECO: [llength $changed] cells changed, [dict size $nets] nets routed again"
 
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -verbose 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
   filler_placement $filler_cells
   global_connect
   check_placement -verbose

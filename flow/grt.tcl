@@ -1,6 +1,10 @@
 source [file dirname [info script]]/lib.tcl
 load_stage cts propagated
 
+# Repair buffers may take the room that the padding kept around the file's
+# cells while they were placed.
+pad_register_file 0
+
 # GLOBAL ROUTE
 # Signals stay on M1 to M7: M8 and M9 belong to the SoC grid.
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose

@@ -12,7 +12,9 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -verbose 1
+# The router keeps off M1: its wires there changed the width of M1 over the
+# cells' V0 cuts, which the deck's V0.M1.AUX.3 rule refuses.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
 
 # ANTENNAS
 check_antennas -report_file $build_dir/reports/antenna.rpt

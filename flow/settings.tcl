@@ -24,7 +24,7 @@ set core_margin 2.160                    ;# die edge to core, eight rows
 # codebook columns face each other across the channel; the others keep two
 # halos apart.
 set macro_halo 2.0
-set macro_channel 14.040                 ;# between the two codebook halves
+set macro_channel 20.088                 ;# between the two codebook halves, with room for leaf clock buffers
 set macro_place {
   u_codebook/u_sram_lo/u_macro {column 0 row 0 orient MY}
   u_codebook/u_sram_hi/u_macro {column 1 row 0 orient R0}
@@ -83,9 +83,11 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 16                 ;# flops on one leaf buffer, for sharp edges at the flops
+set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_L
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
-set cts_sink_slew 75                    ;# ps at SS, about 54 ps at TT
+set cts_sink_slew 55                    ;# ps at SS, held under 60 ps at TT after routing
 set cts_tool_options {}
 set cts_latency_target {250 300}         ;# ps
 set cts_skew_target 60
