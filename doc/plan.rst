@@ -379,12 +379,21 @@ A value below 12 could not run the n = 12 workload, so N is chosen from 12 to
 50,000. If N = 12 already exceeds 50,000, N stays 12 and the planned size is
 corrected. The counts at each N tried are in the run records.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5222998 with N = 16. It synthesizes to 37,984
+cells (10,117 flops) and places to about 45,000 with taps, buffers and the
+clock trees. At 46 percent starting utilization and 1.4 : 1 the core is
+170.856 x 122.040 um and the die 175.176 x 126.360 um. After the freeze an
+RTL change needs a reason from a report, a review finding or a failing test.
+
 Floorplan
 ---------
 
 The core is a rectangle 1.4 wide to 1 high at 46 percent starting
-utilization. With about 7,000 um2 of cells and 3,510 um2 of macros that is
-near 180 x 128 um. The core must be at least 84 um plus the macro halos high,
+utilization. With about 6,000 um2 of cells at N = 16 and 3,511 um2 of
+macros that is 170.9 x 122.0 um. The core must be at least 84 um plus the macro halos high,
 and the floorplan script checks this.
 
 .. list-table::
@@ -395,7 +404,7 @@ and the floorplan script checks this.
      - Contents
    * - Macro band
      - south-west, about 60 um wide and 84 um high
-     - from west to east: codebook lo (pins east), a channel of about 14 um,
+     - from west to east: codebook lo (pins east), a channel of 20 um,
        codebook hi (pins west), then the two report tables stacked as one
        84 um column with pins east
    * - Ingest and fetch
