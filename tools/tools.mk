@@ -89,3 +89,13 @@ FOUR_STATE_RUN = $(POPPY) sim --threads 1 $(addprefix -I,$(2)) $(1) --top $(3) -
 # LAYOUT HOOK
 FLOW_TOOL_HOOK ?= tools/pnr_hook.tcl
 export FLOW_TOOL_HOOK
+
+# TOOL CHECK
+# Every command that the build calls must be installed; a missing one fails.
+TOOL_COMMANDS := $(GATESYN) $(PNR) $(POPPY) $(EQCHECK) $(OPENROAD) verilator yosys klayout signoff python3
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command >/dev/null 2>&1 || { echo "$$command is not installed"; exit 1; }; \
+	done
+	@echo "every tool is installed"
