@@ -10,10 +10,10 @@ set before [worst_slacks]
 puts "before the ECO: $before"
 
 # ECO ROUND
-# Only when the routed layout misses setup or hold. Standing cells are locked
-# while new and resized ones are legalized, and every net that touches a
-# changed cell is routed again.
-if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
+# Only when the routed layout misses setup or hold by the ECO's margins.
+# Standing cells are locked while new and resized ones are legalized, and
+# every net that touches a changed cell is routed again.
+if {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin} {
   remove_fillers
   set state {}
   foreach inst [$block getInsts] {
@@ -21,8 +21,8 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   }
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
   set changed {}
   set locked {}

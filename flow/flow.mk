@@ -75,7 +75,7 @@ $(FLOW_BUILD)/route.odb: $(call flow_stamp,flow/route.tcl $(FLOW_COMMON) $(FLOW_
 	$(call flow_run,flow/route.tcl,route)
 
 $(FLOW_BUILD)/eco.odb: $(call flow_stamp,flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb) \
-    $(call flow_sections,REGIONS ROUTING TIMING_REPAIR FINISH)
+    $(call flow_sections,REGIONS ROUTING TIMING_REPAIR ECO FINISH)
 	$(call flow_run,flow/eco.tcl,eco)
 
 $(FLOW_BUILD)/final.odb: $(call flow_stamp,flow/final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb) \

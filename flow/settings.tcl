@@ -102,6 +102,12 @@ set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
 set max_utilization 85
 
+# ECO
+# The sign-off extraction reads hold up to 10 ps worse than the flow's own,
+# so the routed layout keeps this much hold slack in the flow's view.
+set eco_hold_margin 20
+set eco_setup_margin 5
+
 # FINISH
 set filler_cells {}
 foreach vt $vt_tags {
