@@ -88,3 +88,15 @@ hold ``clk_core`` flops and chain 15 ``clk_cfg`` flops. Their lengths are in
 the run records. The scan flops have an inverting output, so a chain can
 invert the shifted data. The pattern generator must take this from the
 netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes to ``build/flow/views``: the GDS, the LEF abstract, the
+final netlist, a Liberty model and a SPEF for each of SS and FF, and the
+constraints of both modes. Each Liberty model was written in a timing
+session with only its own corner loaded, from the functional constraints
+without port drivers, so that the SoC's own drivers apply. The constraints
+take the port budgets from the mean clock arrival at the block's registers
+through the sign-off command's SDC helper. An SoC flow without it sets the
+same budgets against its own clock reference.

@@ -45,3 +45,48 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 7,497 cells, 3,511 macros
+   * - `Register-file slices <rf_slices.rst>`_
+     - 1474fb4
+     - GDS
+     - +14.7 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 after detailed route
+     - not run
+     - 7,479 cells
+   * - `Third sign-off <signoff_3.rst>`_
+     - 1474fb4
+     - whole sign-off
+     - +24.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0 after detailed route
+     - 1 (V0.M1.AUX.3)
+     - 7,479 cells
+   * - `Clock edges <clock_slew.rst>`_, six runs
+     - 8fea31f to acacd0f
+     - GDS
+     - +19.3 to +28.7 (flow)
+     - 0
+     - +3.2 to +7.0 (flow)
+     - one run stopped in detailed placement
+     - not run
+     -
+   * - `Fourth sign-off <signoff_4.rst>`_, and make signoff from a clean checkout
+     - acacd0f, e40bc97
+     - whole sign-off
+     - +32.4 (sign-off)
+     - 0
+     - -2.8 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 45,898 placed cells
+   * - `Fifth sign-off <signoff_5.rst>`_
+     - 116248c
+     - whole sign-off
+     - +32.3 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 48,133 placed cells
