@@ -290,10 +290,11 @@ multicycle path. The address flops sit in the sequencer: one word address per
 port and one element-pair address shared by the four ports, since both beams
 of both lanes are read at the same pair. Each slice first selects the pair
 within every word, then each port selects its word, with both selects decoded
-inside the slice. The operand flops (32 bits of beam a and 32 of beam c) sit
-at the input of each lane, on the file's edge. The co-phase term is applied in
-the next stage, inside the lane. Writes are whole words, one clock gate per
-word.
+inside the slice. The operand flops (32 bits of beam a and 32 of beam c for
+each lane) belong to the lanes, but the floorplan places bit j of all four
+inside slice j, so that every net from a storage flop to an operand flop stays
+inside its slice. The co-phase term is applied in the next stage, inside the
+lane. Writes are whole words, one clock gate per word.
 
 Clocks and modes
 ----------------
@@ -412,10 +413,11 @@ and the floorplan script checks this.
      - report ingest by the north-west edge, fetch by the codebook channel
    * - Register file
      - centre
-     - 32 slices at lower cell density for the crossbar wiring
+     - 32 slice fences in four rows of eight, at half density for the
+       crossbar wiring
    * - Lanes
      - east of the register file
-     - lane 0 north, lane 1 south, operand flops on the file's edge
+     - lane 0 north, lane 1 south; their operand flops sit in the slices
    * - Store and evaluator
      - centre east
      - correlation store, evaluator
@@ -432,10 +434,15 @@ scan pins on the south edge, with the clocks in the middle. Stacking a macro
 column on another is not possible: 84 + 42 um leaves no room for halos and
 would cover the west edge that the 67 report pins need.
 
-Both clock trees are built to the same insertion delay, planned at 250 to
-300 ps with skew under 60 ps, from LVT buffers routed on M5 and above. The
-limits are 350 ps and 80 ps in every mode. The power grid uses M1 and M2
-rails and M5, M6 and M7 straps. The block's supply pins are its M7 straps,
+Both clock trees are built to the same insertion delay from LVT buffers,
+with clock wires on M5 and above. The plan aimed at 250 to 300 ps with skew
+under 60 ps. The signed-off trees have mean arrivals of 224 and 229 ps at SS
+and 64 ps of skew on ``clk_core``, inside the 350 ps and 80 ps limits. A leaf
+buffer drives at most 16 flops, and a leaf that also clocks an SRAM is the
+strongest buffer of the tree, because the SRAM clock pin loads it as much as
+fifty flops do.
+
+The power grid uses M1 and M2 rails and M5, M6 and M7 straps. The block's supply pins are its M7 straps,
 because signals use M1 to M7 and the SoC grid owns M8 and M9. The IR-drop
 analysis feeds the grid where the SoC's M8 straps would cross the M7 straps.
 
