@@ -133,8 +133,9 @@ S1 to S6.
      - high
      - The core logic enters reset three core cycles after its ports close,
        after the control domain has lowered its readies.
-     - ``reset_length`` and ``reset_phases``: core resets in every phase of
-       ``clk_cfg`` against core-bound writes.
+     - ``reset_length``, ``reset_phases`` and ``write_timing``: core resets
+       in every phase of ``clk_cfg`` against core-bound writes, with the
+       accept latency checked on every write.
    * - S6
      - The correlation norm was undefined, and a plain shift gives 0.969 for
        two UEs on one beam of amplitude 127.
