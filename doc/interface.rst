@@ -156,7 +156,7 @@ A command is two beats. A beat is taken in each cycle with both
      - 127:16
      - reserved, ignored
 
-N is 12 in this build (register ``PARAM``). Candidates are ``ue[0]`` to
+N is 16 in this build (register ``PARAM``). Candidates are ``ue[0]`` to
 ``ue[n-1]``; the other fields are ignored. A UE may appear more than once in
 a set.
 

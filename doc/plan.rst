@@ -378,7 +378,8 @@ N (``NUM_CANDIDATES``) is the largest set the hardware takes, planned at 12.
 A value below 12 could not run the n = 12 workload, so N is chosen from 12 to
 16, the value whose cell count after the first synthesis comes nearest
 50,000. If N = 12 already exceeds 50,000, N stays 12 and the planned size is
-corrected. The counts at each N tried are in the run records.
+corrected. The trial synthesis gave 31,300 cells at N = 12 and 38,081 at
+N = 16, so N is 16. The counts at each N tried are in the run records.
 
 RTL freeze
 ~~~~~~~~~~
@@ -453,8 +454,10 @@ Budgets
   scan flop at SS, 26 ps of setup, 30 ps of uncertainty and 5 percent derate
   on the data path and on the unshared clock branches behind the word and lane
   clock gates, about 815 ps. About 200 ps go to the address fan-out across the
-  slices and about 200 ps to the 96-input multiplexer at N = 12. The rest is
-  wire and margin.
+  slices and about 200 ps to the 96-input multiplexer at N = 12 (128 inputs
+  at N = 16). The rest is wire and margin. The routed layout spends about
+  320 ps on the address fan-out and 420 ps on the multiplexer and still
+  meets with 106 ps to spare (run records, register-file read).
 - The report stream has 1000 - 450 = 550 ps from the port to the first
   register, and the command and result ports 600 ps. Each of these ports is
   registered directly.
