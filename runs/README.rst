@@ -90,3 +90,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 48,133 placed cells
+   * - `Clean build <signoff_5.rst>`_, make signoff
+     - a5b8a13
+     - whole sign-off
+     - +32.3 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 48,133 placed cells

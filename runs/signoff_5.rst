@@ -94,3 +94,18 @@ DRC and LVS, with no layout in the kit; LVS traced metal and vias to every
 cell pin and extracted no device, since ASAP7 has no LVS deck; the SRAM
 timing and power views are typical only, so every path through an SRAM,
 the power and the IR drop are estimates.
+
+Clean build
+-----------
+
+``make signoff`` in a fresh clone of commit a5b8a13 (the same design and
+flow, with documents added), with an empty build folder and an empty home
+folder, rebuilt the block from synthesis to GDS, the hand-off views and the
+project's own checks, and gave the same figures in 29 minutes:
+
+.. code-block:: text
+
+   PASS own checks
+   PASS  record       ...
+   SIGNOFF PASS gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
