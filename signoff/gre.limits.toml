@@ -69,3 +69,8 @@ output_ns = [0.0, 1.1]
 [[goal]]
 figure = "bench_cycles_per_set"     # FIGURE cycles_per_set, sustained workload at n = 12
 max = 600
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"             # die 175.176 x 126.360 um: core 170.856 x 122.040 um at 46% starting utilization, 1.4 : 1
+max = 22136
