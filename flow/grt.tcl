@@ -10,6 +10,9 @@ pad_register_file 0
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
+# The port budgets' reference register is taken again on the routed estimates.
+estimate_parasitics -global_routing
+read_constraints propagated
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

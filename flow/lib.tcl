@@ -233,7 +233,10 @@ proc fail {message} {
 }
 
 # EXTRACTED PARASITICS
-# One set of extraction rules serves both corners.
+# One set of extraction rules serves both corners. The constraints are read
+# again once the parasitics are in, because the port budgets take their
+# reference register from the clock arrivals as they stand when the SDC is
+# read. Read before extraction, that register lay up to 16 ps off the mean.
 proc extract_and_annotate {spef} {
   global platform_dir corners
   define_process_corner -ext_model_index 0 X
@@ -242,6 +245,7 @@ proc extract_and_annotate {spef} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+  read_constraints propagated
 }
 
 proc worst_slacks {} {

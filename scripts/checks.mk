@@ -189,3 +189,16 @@ check-reset-x-fails:
 	  printf "without the %s reset: " $$domain; grep -m 1 "^RESET-X FAIL" $$log; \
 	done
 	@echo "check-reset-x fails when either reset is left out, as it must"
+
+# FLOW AGAINST SIGN-OFF
+# The flow's routed timing view (its own extraction, both corners in one
+# session, the layout SDC) against a sign-off run's, endpoint by endpoint.
+COMPARE_SIGNOFF ?= build/signoff/gre
+.PHONY: compare-views
+compare-views: $(call check_inputs,$(CHECK_ODB))
+	@mkdir -p $(CHECKS_BUILD)/compare
+	SLACK_ODB=$(CHECK_ODB) SLACK_SPEF=$(FLOW_BUILD)/gre.spef SLACK_SDC=$(FLOW_SDC) SLACK_CORNERS="ss ff" \
+	  SLACK_OUT=$(CHECKS_BUILD)/compare/flow.tsv SLACK_THREADS=$(THREADS) \
+	  $(PNR) -no_init -no_splash -exit scripts/endpoint_slacks.tcl > $(CHECKS_BUILD)/compare/flow.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_BUILD)/compare/flow.log; exit 1; }
+	$(PYTHON) scripts/compare_slacks.py $(CHECKS_BUILD)/compare/flow.tsv $(COMPARE_SIGNOFF)
