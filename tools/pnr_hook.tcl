@@ -1,4 +1,4 @@
 # Options of laypnr's own commands, sourced by the layout scripts after the
 # settings. The tree builder aims the register clock pins at the sink slew
 # of the settings.
-set cts_tool_options [list -max_sink_slew $cts_sink_slew]
+set cts_tool_options [list -max_sink_slew $cts_sink_slew -max_skew $cts_skew_aim -clone_clock_gates]
