@@ -91,6 +91,7 @@ set cts_sink_slew 55                    ;# ps at SS, held under 60 ps at TT afte
 set cts_tool_options {}
 set cts_latency_target {250 300}         ;# ps
 set cts_skew_target 60
+set cts_skew_aim 52                      ;# the tree's own bound, with room for routing under the target
 set cts_latency_limit 350
 set cts_skew_limit 80
 set cts_balance_buffer BUFx4_ASAP7_75t_L
@@ -103,10 +104,11 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set max_utilization 85
 
 # ECO
-# The sign-off extraction reads hold up to 10 ps worse than the flow's own,
-# so the routed layout keeps this much hold slack in the flow's view.
-set eco_hold_margin 20
-set eco_setup_margin 5
+# Per endpoint, the sign-off view reads hold at most 4.9 ps below the flow's
+# where either reads under 30 ps, and setup above it on every endpoint under
+# 50 ps (plan, hold margin).
+set eco_hold_margin 6
+set eco_setup_margin 0
 
 # FINISH
 set filler_cells {}
