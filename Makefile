@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/views.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/gre.toml
@@ -19,7 +20,8 @@ help:
 	@echo "make bench      every bench run in the simulator and in Verilator"
 	@echo "make synth      synthesis of gre"
 	@echo "make flow       layout from the synthesized netlist to GDS"
-	@echo "make views      hand-off views: GDS, LEF, netlist, Liberty and SPEF at SS and FF, constraints"
+	@echo "make views      hand-off views: GDS, LEF, netlist, Liberty and SPEF at SS and FF, an SDC for each mode and corner"
+	@echo "make views-check  reads every hand-off view back as the SoC will, against the routed DEF and the sign-off run"
 	@echo "make signoff    everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
 # CI
@@ -34,7 +36,7 @@ ci-early: $(FLOW_BUILD)/place_gp.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early
 
 # SIGN-OFF
-signoff: flow views own-checks signoff-run
+signoff: flow views own-checks signoff-run views-check
 
 # The IR-drop feed points follow the routed M7 straps; regenerate after a
 # change of the power grid and commit the result.

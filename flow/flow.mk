@@ -7,6 +7,7 @@
 OPENROAD ?= openroad
 PYTHON ?= python3
 KLAYOUT ?= klayout
+CONVERT ?= convert
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
@@ -128,9 +129,10 @@ $(FLOW_BUILD)/gre_%_cells.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_$*_cells.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/picture_$*_cells.log; exit 1; }
 
-# The committed picture in doc/ is made by this rule.
+# The committed picture in doc/ is made by this rule, in 48 colours to keep
+# it small.
 doc/gre_layout.png: $(FLOW_BUILD)/gre_final_cells.png
-	cp $< $@
+	$(CONVERT) $< -alpha off -colors 48 PNG8:$@
 
 flow-picture: $(FLOW_BUILD)/gre_final.png $(FLOW_BUILD)/gre_final_cells.png
 
@@ -174,18 +176,57 @@ $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;
 
 # HAND-OFF VIEWS
 # GDS, LEF, netlist, and a Liberty model and SPEF for each corner, each
-# corner in a session of its own; the constraints go along as they are.
+# corner in a session of its own. The SDC of each mode and corner reads on
+# its own, since its port delays hold the routed layout's clock arrivals as
+# numbers.
 VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
 VIEW_DIR := $(FLOW_BUILD)/views
+view_role = $(if $(filter ss,$(1)),slow,fast)
 
-$(VIEW_DIR)/gre_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl constraints/gre_func.sdc constraints/gre_common.sdc
+# The views' parasitics come from OpenROAD's extractor with the kit's rules
+# and via resistances, as in sign-off. Unread inputs have no net in the
+# netlist, so their port entries leave the SPEF.
+$(VIEW_DIR)/extracted.spef: $(FLOW_BUILD)/final.odb scripts/views_extract.tcl scripts/views_spef.py
 	mkdir -p $(VIEW_DIR)
-	CHECK_SDC=constraints/gre_func.sdc VIEW_CORNER=$* VIEW_CORNERS="$(VIEW_CORNERS)" SIGNOFF_ROLE=$(if $(filter ss,$*),slow,fast) \
+	VIEW_DEF=$(FLOW_BUILD)/final.def VIEW_SPEF=$(VIEW_DIR)/extracted_all.spef VIEW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/views_extract.tcl > $(FLOW_BUILD)/logs/views_extract.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/views_extract.log; exit 1; }
+	$(PYTHON) scripts/views_spef.py $(VIEW_DIR)/extracted_all.spef $@
+	rm $(VIEW_DIR)/extracted_all.spef
+
+$(VIEW_DIR)/gre_%.lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/extracted.spef flow/views.tcl constraints/gre_func.sdc constraints/gre_common.sdc
+	mkdir -p $(VIEW_DIR)
+	CHECK_SDC=constraints/gre_func.sdc VIEW_CORNER=$* VIEW_CORNERS="$(VIEW_CORNERS)" SIGNOFF_ROLE=$(call view_role,$*) \
+	  VIEW_SPEF=$(VIEW_DIR)/extracted.spef \
 	  $(PNR) -no_init -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
 
+$(VIEW_DIR)/gre_%.spef: $(VIEW_DIR)/gre_%.lib ;
+$(VIEW_DIR)/gre.lef $(VIEW_DIR)/gre.v: $(VIEW_DIR)/gre_$(firstword $(VIEW_CORNERS)).lib ;
+
+# Arguments: mode, corner.
+view_sdc = CHECK_SDC=constraints/gre_$(1).sdc VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/views_sdc.tcl > $(FLOW_BUILD)/logs/views_$(1)_$(2).log 2>&1 \
+  || { tail -n 20 $(FLOW_BUILD)/logs/views_$(1)_$(2).log; exit 1; }; \
+  grep '^committed constraints' $(FLOW_BUILD)/logs/views_$(1)_$(2).log
+VIEW_SDC_INPUTS := $(FLOW_BUILD)/final.odb flow/lib.tcl scripts/views_sdc.tcl scripts/views_kit.tcl constraints/gre_common.sdc
+
+$(VIEW_DIR)/gre_func_%.sdc: $(VIEW_DIR)/gre_%.spef $(VIEW_SDC_INPUTS) constraints/gre_func.sdc
+	$(call view_sdc,func,$*)
+
+$(VIEW_DIR)/gre_shift_%.sdc: $(VIEW_DIR)/gre_%.spef $(VIEW_SDC_INPUTS) constraints/gre_shift.sdc
+	$(call view_sdc,shift,$*)
+
+$(VIEW_DIR)/gre.gds: $(FLOW_BUILD)/gre.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+VIEW_FILES := gre.gds gre.lef gre.v $(foreach corner,$(VIEW_CORNERS),gre_$(corner).lib gre_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),gre_$(mode)_$(corner).sdc))
+
+.NOTINTERMEDIATE: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+
 .PHONY: views
-views: $(addprefix $(VIEW_DIR)/gre_,$(addsuffix .lib,$(VIEW_CORNERS))) $(FLOW_BUILD)/gre.gds
-	cp $(FLOW_BUILD)/gre.gds $(VIEW_DIR)/gre.gds
-	cp constraints/gre_common.sdc constraints/gre_func.sdc constraints/gre_shift.sdc $(VIEW_DIR)/
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	ls -l $(VIEW_DIR)

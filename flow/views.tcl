@@ -7,9 +7,13 @@ set corners [list $view_corner]
 set ::gre_block_views 1
 load_stage final propagated
 
+# The views carry the sign-off extraction's parasitics, which have 14% less
+# capacitance per net than the router's own (tools notes).
 set view_dir $build_dir/views
 file mkdir $view_dir
-extract_and_annotate $view_dir/gre_$view_corner.spef
+file copy -force $::env(VIEW_SPEF) $view_dir/gre_$view_corner.spef
+read_spef -corner $view_corner $view_dir/gre_$view_corner.spef
+read_constraints propagated
 write_timing_model -corner $view_corner -library_name gre_$view_corner $view_dir/gre_$view_corner.lib
 
 # CORNER-FREE VIEWS
