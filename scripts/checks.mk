@@ -202,3 +202,18 @@ compare-views: $(call check_inputs,$(CHECK_ODB))
 	  $(PNR) -no_init -no_splash -exit scripts/endpoint_slacks.tcl > $(CHECKS_BUILD)/compare/flow.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_BUILD)/compare/flow.log; exit 1; }
 	$(PYTHON) scripts/compare_slacks.py $(CHECKS_BUILD)/compare/flow.tsv $(COMPARE_SIGNOFF)
+
+# WORST PATHS
+# The worst endpoints of a sign-off run by path type, and the full paths at
+# SS (setup) and FF (hold) in func mode on that run's parasitics.
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECKS_BUILD)/paths
+	$(PYTHON) scripts/path_groups.py $(COMPARE_SIGNOFF) | tee $(CHECKS_BUILD)/paths/groups.txt
+	@for corner in SS FF; do \
+	  PATHS_DEF=$(FLOW_BUILD)/final.def PATHS_SPEF=$(COMPARE_SIGNOFF)/parasitics/$$corner.spef \
+	    PATHS_SDC=constraints/gre_func.sdc PATHS_CORNER=$$corner PATHS_OUT=$(CHECKS_BUILD)/paths/func_$$corner.tsv \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl \
+	    > $(CHECKS_BUILD)/paths/func_$$corner.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/paths/func_$$corner.log; exit 1; }; \
+	  echo "full paths in $(CHECKS_BUILD)/paths/func_$$corner.tsv.rpt"; \
+	done
