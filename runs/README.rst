@@ -99,3 +99,48 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 48,133 placed cells
+   * - `Flow and sign-off views <view_comparison.rst>`_, per endpoint
+     - 116248c
+     - timing sessions on the fifth sign-off's layout
+     - +23.1 (flow), +32.3 (sign-off)
+     - 0
+     - near-critical hold 16.1 ps worse in sign-off, 4.9 ps after the fix
+     -
+     -
+     -
+   * - `Clock skew <clock_skew.rst>`_, six tree settings
+     - f2c447f and scratch settings
+     - clock tree
+     - +20.4 to +22.3 (flow, estimate)
+     - 0
+     - +9.3 to +10.0 (flow, estimate)
+     -
+     -
+     - clk_core skew 34.0 to 73.9 ps (own measure)
+   * - `Sixth sign-off <signoff_6.rst>`_
+     - f2c447f
+     - whole sign-off
+     - +39.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 45,358 placed cells
+   * - `Worst paths <worst_paths.rst>`_
+     - f2c447f
+     - sign-off timing facts
+     - +39.0 (sign-off), all ten worst in the lanes
+     - 0
+     - +7.1 (sign-off)
+     -
+     -
+     -
+   * - `Hand-off views read back <view_readback.rst>`_
+     - f2c447f layout, 968c379 scripts
+     - views
+     - +39.02 (views)
+     - 0
+     - +7.11 (views)
+     -
+     -
+     -
