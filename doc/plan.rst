@@ -181,6 +181,99 @@ The ranker keeps the best eight groups of the set. Group A is better than
 group B if its score is higher, or if the scores are equal and A's index is
 lower. The reply lists the eight in that order.
 
+We build it (``gre_ranker``) as a linear sorting network: a chain of eight
+compare-exchange cells (``DEPTH`` = 8), each with its own register stage. It
+is the insertion sorting network folded in time. Cell k holds one entry
+(``entry_q[k]``) and compares it with the group arriving from cell k-1 in
+every cycle. It keeps the better of the two and passes the other on to cell
+k+1 through ``pass_q[k]``, one cycle later. Cell 0 takes the evaluator's
+output registers, and cell 7 drops the group it loses. The network is thus
+eight compare-exchange stages deep, with one compare-exchange per stage in
+each cycle. After the last group has passed, cell k holds the (k+1)-th best
+group of the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - As built
+   * - Key
+     - ``{score, ~index}``, 26 bits: the 16-bit Q6.10 score above the
+       complement of the 10-bit group index (function ``better``)
+   * - Compare
+     - the arriving group is taken (``take``) if its key is strictly greater
+       than the held key, or if the cell is empty (``entry_valid_q[k]`` low)
+   * - Entry
+     - ``group_t``, 39 bits: score 16, index 10, triple 1, and the positions
+       ``pos_a``, ``pos_b``, ``pos_c`` of 4 bits each
+   * - Passed on
+     - the loser, registered in ``pass_q[k]``, valid only if the cell already
+       held an entry (``pass_valid_q[k]``)
+   * - Registers
+     - 8 x 39 entry bits, 7 x 39 pass bits, 15 valid bits, the 7-bit
+       ``flush_q`` and ``rank_valid``: 608 flops, all in the routed netlist
+       of the sixth sign-off (commit f2c447f)
+   * - Reset
+     - ``rst_n`` or ``set_start`` clears the valid bits, ``flush_q`` and
+       ``rank_valid``. The entries and pass registers are not reset.
+
+The complemented index makes the lower index the larger key when two scores
+are equal, so the comparator itself gives a tie to the lower group index,
+whatever the order of arrival. No two groups of a set have the same index,
+so two keys are never equal. The evaluator delivers groups in index order,
+so an arriving group never displaces a held group of the same score.
+
+Throughput. Each cell makes one compare-exchange per cycle against a single
+held entry and hands at most one group per cycle to a register. It
+therefore takes a new group in every cycle, whatever the data and however
+many groups the set has. The sequencer issues at most one group per cycle
+and the evaluator keeps that rate, so the ranker has no ready signal and
+never stalls the evaluator. The ranker adds only its flush to the time of
+a set, however the evaluator spaces the groups. The arriving group loads
+only the comparator and select of its own cell, where an insertion into a
+shift register would broadcast it to all eight entries.
+
+Timing. The logic between two registers is one compare-exchange: the 26-bit
+comparison, its AND with the valid bits into ``take``, and ``take`` driving
+the 2:1 select of the 39 bits of ``pass_q[k]`` and the load of the 39 bits of
+``entry_q[k]``, 78 loads. Every cell has this depth, and it does not grow
+with ``DEPTH`` or N, because a longer chain adds cycles, not logic per cycle.
+Cell 0 starts from the evaluator's output flops and the outputs
+``rank_*`` come straight from ``entry_q``, so no path crosses two cells. At
+SS the period less 30 ps of uncertainty, clock-to-output, setup and the
+5 percent derate leaves about 830 ps for one compare-exchange (see Budgets).
+A 26-bit comparison is about five levels of logic as a tree. Synthesis had
+slack to spare and built it as a ripple chain of about fifteen gates, and
+the sixth sign-off (commit f2c447f) still timed the worst ranker endpoint at
++146 ps at SS, in cell 6. The worst path of the block in that run had
++39.0 ps, in a lane (run records, worst paths).
+
+The last group of a set reaches cell 7 seven cycles after it enters cell 0,
+and the entries are final at the end of that cycle. ``flush_q`` counts these
+cycles from ``in_valid`` and ``in_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - s
+     - The sequencer issues the last group (``grp_valid``, ``grp_last``)
+   * - s + 6 = t
+     - The group reaches the ranker (``out_valid``, ``out_last`` of
+       ``gre_group_eval``, ``STAGES`` = 6)
+   * - t + 7
+     - It reaches cell 7. The eight entries are final at the end of the cycle
+   * - t + 8
+     - ``rank_valid``. The result transmitter loads its buffer if it is empty
+       (``rank_load``)
+   * - t + 10
+     - First result beat, ``res_tvalid``
+
+The first result beat therefore leaves 10 ``clk_core`` cycles after the last
+group enters the ranker, and 16 after the sequencer issues it. If the output
+buffer still holds the previous reply, ``rank_valid`` waits for it.
+
 Schedule and throughput
 -----------------------
 
@@ -436,12 +529,21 @@ column on another is not possible: 84 + 42 um leaves no room for halos and
 would cover the west edge that the 67 report pins need.
 
 Both clock trees are built to the same insertion delay from LVT buffers,
-with clock wires on M5 and above. The plan aimed at 250 to 300 ps with skew
-under 60 ps. The signed-off trees have mean arrivals of 224 and 229 ps at SS
-and 64 ps of skew on ``clk_core``, inside the 350 ps and 80 ps limits. A leaf
-buffer drives at most 16 flops, and a leaf that also clocks an SRAM is the
-strongest buffer of the tree, because the SRAM clock pin loads it as much as
-fifty flops do.
+with clock wires on M5 and above. The plan aims at 250 to 300 ps with skew
+under 60 ps. A leaf buffer drives at most 16 flops, and a leaf that also
+clocks an SRAM is the strongest buffer of the tree, because the SRAM clock pin
+loads it as much as fifty flops do.
+
+The register file sets the skew of ``clk_core``. Each of its sixteen word
+clock gates clocks 256 flops, eight in every slice, spread over the whole
+48 x 49 um file. Behind one gate the tree builder first laid a single level of
+sixteen leaf buffers across the file, so the flops of one word arrived up to
+28 ps apart and the file as a whole 55 ps apart and 30 ps after the rest of the
+tree. The tree builder now copies the word gates, so that each copy clocks a
+compact group of slices, and bounds the tree's own skew at 52 ps. On the sixth
+sign-off's layout ``clk_core`` has a mean arrival of 233 ps at SS and 42 ps of
+skew (44 ps at SS and 39 ps at FF by the project's own check, SRAM clock pins
+included), against 64 ps before (run records, clock skew).
 
 The power grid uses M1 and M2 rails and M5, M6 and M7 straps. The block's supply pins are its M7 straps,
 because signals use M1 to M7 and the SoC grid owns M8 and M9. The IR-drop
@@ -467,3 +569,28 @@ Budgets
   LVT is the default for flops, clock buffers and logic.
 - Static IR drop is at most 2 percent per rail at SS (12.6 mV at 0.63 V), with
   4 mW per fakeram_256x128 and 1.5 mW per fakeram7_256x32.
+
+Hold margin
+~~~~~~~~~~~
+
+The layout flow closes hold on its own extraction, with both corners loaded
+in one session, while sign-off extracts again and times one corner a session.
+We compared the two views endpoint by endpoint on one routed layout
+(``make compare-views``, run records, flow and sign-off views).
+
+- Before the flow read the constraints after the parasitics, its port budgets
+  counted from a reference register chosen without wires, 12.8 to 16 ps later
+  than the mean. Every input-port path then read that much better hold in the
+  flow than in sign-off, which was the largest difference found.
+- With that fixed, the remaining difference comes from the two extractors.
+  Sign-off's has 14 percent less capacitance per net at the median. On the
+  sixth sign-off's layout, of the 8,325 endpoints under 30 ps of hold in either
+  view, sign-off reads at most 4.4 ps and at the median 0.5 ps below the flow.
+  On the fifth sign-off's layout the figure was 4.9 ps.
+- Setup reads better in sign-off on every endpoint under 50 ps (by 9.5 ps on
+  the worst).
+
+The ECO stage therefore keeps 6 ps of hold slack in the flow's view, the
+larger of the two measured differences rounded up with 1 ps to spare, and no
+setup margin. The clock-tree and global-route stages keep their own 10 ps of
+hold, which covers the estimate of wires before routing.
