@@ -44,6 +44,24 @@ signoff: flow views own-checks signoff-run views-check
 power-sources: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/gre_power.toml
 
+# The pin table of the integration notes follows the routed pins. Regenerate
+# it after a layout run, with PIN_RUN naming that run, and commit it.
+.PHONY: pin-table pin-table-fails
+pin-table: $(FLOW_BUILD)/final.odb
+	$(if $(PIN_RUN),,$(error PIN_RUN must name the layout run, for example PIN_RUN="sixth sign-off, commit f2c447f"))
+	$(PYTHON) scripts/pin_table.py $(FLOW_BUILD)/final.def doc/gre_pins.rst --run "$(PIN_RUN)"
+
+# The table must refuse a layout with cmd_ready moved 5 um off the east edge.
+pin-table-fails: $(FLOW_BUILD)/final.odb
+	mkdir -p $(CHECKS_BUILD)/pin_table
+	awk '/^ *- cmd_ready /{pin = 1} pin && /PLACED/ {$$4 = $$4 - 5000; pin = 0} {print}' \
+	  $(FLOW_BUILD)/final.def > $(CHECKS_BUILD)/pin_table/off_edge.def
+	@if $(PYTHON) scripts/pin_table.py $(CHECKS_BUILD)/pin_table/off_edge.def $(CHECKS_BUILD)/pin_table/gre_pins.rst --run test \
+	    2> $(CHECKS_BUILD)/pin_table/error.log; then \
+	  echo "pin table accepted a pin off the edge"; exit 1; \
+	fi
+	@grep 'cmd_ready .* is on 0 die edges' $(CHECKS_BUILD)/pin_table/error.log
+
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gre
 
