@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-These notes are for the SoC integration of the two ``gre`` instances. The
-ports, registers and transfer rules are in the interface notes. The hand-off
-views are built by ``make views`` (see the README).
+These notes are for the SoC integration of the two ``gre`` instances, one for
+each carrier. The ports, registers and transfer rules are in the interface
+notes. The hand-off views are built by ``make views`` (see the README).
+The figures below come from the sixth sign-off, ``signoff run --record`` on
+commit f2c447f, which gave SIGNOFF PASS (28 checks passed, none failed).
 
 Outline and pins
 ----------------
@@ -17,16 +19,66 @@ Outline and pins
      - 175.176 x 126.360 um
    * - Core
      - 170.856 x 122.040 um, 2.160 um inside the die on every side
-   * - Report stream pins
-     - west edge, north of the macro band
-   * - Command and result pins
-     - east edge
-   * - AXI4-Lite, clock, reset and scan pins
-     - south edge, the two clock pins at its middle
    * - Pin layers
-     - M4 on the west and east edges, M5 on the south edge
+     - M4 on the west and east edges, M5 on the south edge. The north edge
+       has no pins
    * - Routing inside the block
-     - M1 to M7. M8 and M9 are free over the whole block
+     - M1 to M7, blocked over the whole block in the LEF abstract. M8 and M9
+       are free
+   * - Contents
+     - 45,358 placed standard cells (fill, decap and tap cells aside) and
+       four SRAMs, sixth sign-off (commit f2c447f)
+
+The report stream is on the west edge, north of the macro band. The command
+and result ports are on the east edge. The AXI4-Lite, clock, reset and scan
+pins are on the south edge, with the two clock pins at its middle. The tables
+below are generated from the routed layout.
+
+.. include:: gre_pins.rst
+
+Three outputs are constant 0 and are driven from one tie cell at the
+south-east corner, each through its own port buffer: ``res_tdata[31]``,
+``cfg_bresp[0]`` and ``cfg_rresp[0]``. The pin placer put them beside that
+cell, apart from their groups, which is why the spans of the result and
+AXI4-Lite groups reach 2.316 um on the east edge and 170.892 um on the south
+edge. They sit at the same places in the sixth sign-off (commit f2c447f) as
+in the fifth.
+
+Orientation
+-----------
+
+We recommend R0 or MY for each instance, and never MX or R180. Both R0 and
+MY keep the south-edge pins (AXI4-Lite, clocks, resets and scan) facing the
+SoC's control and clock source. MX and R180 turn them to the north, away
+from that source, and lengthen the clock, reset and AXI4-Lite routes.
+
+MY swaps the west and east edges, so it decides which peer each stream
+faces. An instance in R0 takes reports from the west and commands from the
+east. An instance in MY takes them the other way round. If the two instances
+sit side by side, we suggest placing the scheduler between them, the western
+instance in R0 and the eastern one in MY, so that the command and result
+ports (198 pins an instance) face it. The CSI report decoder then feeds each
+instance from the outside (67 pins an instance). With the decoder between them
+instead, the western instance is MY and the eastern one R0.
+
+Mirroring about the Y axis also mirrors what is inside:
+
+- The four SRAMs are mirrored with the block (R0 becomes MY and MY becomes
+  R0). The kit's abstracts of both macros allow X and Y symmetry, and a
+  mirrored cell keeps its vertical gates. An SRAM that later replaces them
+  must allow the mirrored orientation too.
+- The M7 straps stay vertical on the same 10.8 um pitch and over the same
+  height. They move to x' = 175.176 - x (VDD at 8.376 + 10.8 k um, VSS at
+  9.016 + 10.8 k um), and VSS lies east of VDD in each pair instead of
+  west. The SoC's horizontal M8 straps cross them at the same heights, so
+  the IR-drop assumption below holds unchanged. With MX or R180 the M8
+  heights would count from the other edge, and the drop would need a new
+  analysis.
+- The clock pins swap places, ``clk_core`` then sits east of ``clk_cfg``,
+  both still within 2.2 um of the middle of the south edge.
+
+The LEF abstract has no ``SYMMETRY`` statement today. It must state
+``SYMMETRY Y`` (or ``X Y``) before a placer accepts MY.
 
 Power
 -----
@@ -42,33 +94,124 @@ with an M7 strap of the same net (96 points a net). The feed points are in the
 sign-off configuration, generated from the routed layout by
 ``scripts/power_sources.py``. A coarser SoC grid raises the block's drop, and
 the block's 2 percent static limit at SS (12.6 mV) is its own share: the
-SoC's grid drop comes on top.
+SoC's grid drop comes on top. The sixth sign-off (commit f2c447f) gave
+6.7 mV (1.07 percent) on VDD and 6.4 mV (1.02 percent) on VSS, an estimate
+because the SRAM views are typical only.
 
 The macros are assumed to draw 4 mW each (fakeram_256x128) and 1.5 mW each
 (fakeram7_256x32) at SS.
 
-Clocks
-------
+On the sustained workload (n = 12) the block draws 30.7 mW at SS (sixth
+sign-off, commit f2c447f). Of this, 22.6 mW is the SRAMs: 11.6 mW from their
+typical-only Liberty views at the workload's activity, and the 11.0 mW
+assumed above, which the power analysis adds on top. Both stand for the same
+SRAM power, so 30.7 mW is an upper estimate. The standard cells take 8.1 mW,
+of which 1.9 mW is the clock network. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
 
-Both clocks enter on the south edge and are built to the same insertion
-delay. The scheduler and the CSI decoder build their trees to the same figure,
-because every port budget counts from the mean clock arrival at the block's
-registers. The measured arrivals are in the README's targets table.
+Clocks and port budgets
+-----------------------
 
-``clk_cfg`` must come from the same PLL as ``clk_core`` with aligned rising
-edges. The two clocks are timed as synchronous and there are no
-synchronizers between them.
+Both clocks enter on the south edge. ``clk_cfg`` must come from the same PLL
+as ``clk_core`` with aligned rising edges. The two clocks are timed as
+synchronous and there are no synchronizers between them.
+
+Both trees are built to the same insertion delay, inside the specification's
+350 ps and 80 ps of skew in every mode and corner. The sixth sign-off
+(commit f2c447f) measured the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Mean arrival at the registers (sign-off)
+     - Min / mean / max / skew, SRAM clock pins included (own check, flow's
+       extraction)
+   * - SS
+     - ``clk_core``
+     - 233.1 ps
+     - 234.8 / 251.3 / 278.6 / 43.9 ps
+   * - SS
+     - ``clk_cfg``
+     - 227.6 ps
+     - 240.0 / 243.6 / 246.5 / 6.5 ps
+   * - FF
+     - ``clk_core``
+     - 138.6 ps
+     - 134.7 / 148.2 / 173.6 / 38.9 ps
+   * - FF
+     - ``clk_cfg``
+     - 136.7 ps
+     - 141.5 / 145.5 / 148.6 / 7.1 ps
+
+Sign-off read 41.8 ps of clock skew and 37.0 ps of clock slew at the
+registers at TT. The clock of every port register arrives within 11.4 ps of
+its clock's mean (``clk_core`` at SS is the worst).
+
+Every port budget counts from the mean clock arrival at the block's registers
+at the same corner (the sign-off column above). The budgets are the
+specification's, and the constraints give the handshake output or input of
+each stream the same figure. The hold budget of every port in the table
+is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Report stream (``rpt_*``)
+     - ``clk_core``
+     - 450 ps
+     - 450 ps (``rpt_tready``)
+   * - Command (``cmd_*``)
+     - ``clk_core``
+     - 400 ps
+     - 400 ps (``cmd_ready``)
+   * - Results (``res_*``)
+     - ``clk_core``
+     - 400 ps (``res_tready``)
+     - 400 ps
+   * - AXI4-Lite (``cfg_*``)
+     - ``clk_cfg``
+     - 1100 ps
+     - 1100 ps
+   * - Scan chains 0 to 14, chain 15
+     - ``clk_core``, ``clk_cfg``
+     - half the period
+     - half the period
 
 Resets
 ------
 
 Both resets are asynchronous, active low, and synchronized inside the block.
-``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles and
-``rst_cfg_n`` for at least 4 ``clk_cfg`` cycles, with the clocks running. A
-core reset discards every accepted command without a complete reply, and the
-scheduler must discard its outstanding commands with it. A ``clk_cfg`` reset
-discards any AXI4-Lite transaction in progress, and the NoC bridge must
-discard it too.
+They must be held low with the clocks running for at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it discards
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - both report tables (cleared by a 256-cycle sweep after the release),
+       the running set, the queued command, any unsent result beats and the
+       core's copy of the settings, which returns to the defaults. The
+       codebook keeps its contents.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - every register to its reset value, and any AXI4-Lite transaction in
+       progress with its response. The core runs on with its last settings.
+
+A core reset discards every accepted command without a complete reply, and a
+reply may stop part way, without ``res_tlast``. The scheduler must discard its
+outstanding commands and any partial reply with that reset. A ``clk_cfg``
+reset discards any AXI4-Lite transaction in progress, and the NoC bridge must
+discard it too. After a core reset ``rpt_tready`` and ``cmd_ready`` rise once
+the tables are cleared, about 260 cycles after the release.
 
 Software
 --------
@@ -83,20 +226,165 @@ Test
 ----
 
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode``
-high. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
-hold ``clk_core`` flops and chain 15 ``clk_cfg`` flops. Their lengths are in
-the run records. The scan flops have an inverting output, so a chain can
-invert the shifted data. The pattern generator must take this from the
-netlist.
+high. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. No chain mixes
+clocks. The chains of the sixth sign-off (commit f2c447f) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Data at ``scan_out``
+   * - 0, 1, 3, 5, 7, 11, 13
+     - ``clk_core``
+     - 631
+     - inverted
+   * - 2, 4, 6, 8, 9, 10, 12, 14
+     - ``clk_core``
+     - 632
+     - as shifted in
+   * - 15
+     - ``clk_cfg``
+     - 631
+     - inverted
+
+The scan flops have an inverting output, so a chain can invert the shifted
+data. The pattern generator must take this from the netlist, since the
+polarity can change with every layout run.
 
 Hand-off views
 --------------
 
-``make views`` writes to ``build/flow/views``: the GDS, the LEF abstract, the
-final netlist, a Liberty model and a SPEF for each of SS and FF, and the
-constraints of both modes. Each Liberty model was written in a timing
-session with only its own corner loaded, from the functional constraints
-without port drivers, so that the SoC's own drivers apply. The constraints
-take the port budgets from the mean clock arrival at the block's registers
-through the sign-off command's SDC helper. An SoC flow without it sets the
-same budgets against its own clock reference.
+``make views`` writes the views to ``build/flow/views``:
+
+- the GDS, with the pin shapes labelled;
+- the LEF abstract;
+- the final netlist, without filler, decap and tap cells. The clock-tree
+  builder copied the register file's word clock gates 23 times, so the
+  netlist holds more clock gates than the RTL (43 against 20 in the sixth
+  sign-off). Sign-off's equivalence check proved it equal to the
+  synthesized netlist;
+- a Liberty model at SS and one at FF, for functional mode only. Each is
+  written in a timing session with only its own corner loaded, from the
+  functional constraints without port drivers, so that the SoC's own
+  drivers apply;
+- a SPEF at SS and one at FF. Both come from one extraction, since one set
+  of rules serves both corners. It is made as in sign-off, with OpenROAD's
+  extractor and the kit's rules and via resistances, so timing the views
+  gives the sign-off figures;
+- one standalone SDC for each mode and corner (``gre_func_ss.sdc``,
+  ``gre_func_ff.sdc``, ``gre_shift_ss.sdc`` and ``gre_shift_ff.sdc``),
+  written by ``scripts/views_sdc.tcl`` and read with no other file.
+
+The standalone SDCs count every port delay from the clock edge at the
+block's clock port. Each delay holds the budget above shifted by the clock
+arrival at a reference register, which is the register nearest the mean
+arrival of that clock's registers. The ``-max`` delays take its late arrival
+and the ``-min`` delays its early arrival. Input delays add the arrival and
+output delays subtract it. The header of each SDC lists the reference for
+each clock. For the sixth sign-off (commit f2c447f) they are the same in
+both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Mean
+     - Early
+     - Late
+     - Reference register
+   * - SS
+     - ``clk_core``
+     - 233.06 ps
+     - 214.19 ps
+     - 251.93 ps
+     - ``u_group_eval/tag_q[5][1]$_DFF_P_``
+   * - SS
+     - ``clk_cfg``
+     - 227.63 ps
+     - 211.69 ps
+     - 243.58 ps
+     - ``u_csr/cb_data_q[17]$_DFFE_PP_``
+   * - FF
+     - ``clk_core``
+     - 138.55 ps
+     - 127.78 ps
+     - 149.32 ps
+     - ``u_lane0/scale_low_q[36]$_DFF_P_``
+   * - FF
+     - ``clk_cfg``
+     - 136.73 ps
+     - 127.60 ps
+     - 145.92 ps
+     - ``u_csr/sinr_q[146]$_DFFE_PP_``
+
+At SS, for example, the report stream's inputs get ``-max`` 701.93 ps
+(450 + 251.93) and ``-min`` 214.19 ps, and ``rpt_tready`` gets ``-max``
+198.07 ps (450 - 251.93) and ``-min`` -214.19 ps.
+
+The SoC applies the same budgets to each of the two instances. Because the
+budgets count from the mean arrival, the SoC's own launching and capturing
+registers must see the clock at the block's mean insertion delay. The CSI
+decoder and scheduler trees are built to the same figure.
+
+The Liberty models' clock-to-output arcs carry no OCV derate, while their
+setup and hold arcs include the 5 percent derate of the block's
+constraints. The SoC must therefore apply its own 5 percent cell derate to
+the ``gre`` instance. It must also time the block with propagated clocks.
+With ideal clocks OpenSTA takes the models' clock-tree path tables as the
+latency of every port register, and on an early version of the views it
+read report-stream input hold at FF about 40 ps optimistic (51.7 ps against
+10.2 ps).
+
+In shift mode, OpenSTA with the kit's clock-gate Liberty as shipped passes
+no rising clock edge through a clock gate whose SE is held at 1. That left
+7,031 of the 10,121 register clock pins without a clock on the sixth
+sign-off's layout. The read-back reads a run-time copy of the sequential
+libraries without that arc's condition (``scripts/views_kit.tcl``), and an
+SoC flow that times shift mode in OpenSTA needs the same.
+
+``make views-check`` reads every view back as the SoC will, each in a fresh
+session with the kit's files and the views alone. On the views of the sixth
+sign-off (commit f2c447f) every part passed:
+
+- the LEF's 419 pins equal the routed DEF's in name, direction, layer, edge
+  and rectangle;
+- the netlist, SPEF and standalone SDC, timed alone, give sign-off's worst
+  slacks within 0.1 ps in both modes at SS and FF (table below);
+- each Liberty model, instantiated in a wrapper with the SoC's derate and
+  propagated clocks, meets the budget of every port group, with at least
+  8.4 ps of slack (AXI4-Lite input hold at FF);
+- the GDS has the LEF's outline, the four SRAMs as empty cells, and a label
+  on a pin shape for each of the 419 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, views / sign-off
+     - Hold WNS, views / sign-off
+   * - func, SS
+     - 39.02 / 39.0 ps
+     - 20.90 / 20.9 ps
+   * - func, FF
+     - 330.65 / 330.7 ps
+     - 7.11 / 7.1 ps
+   * - shift, SS
+     - 4,676.87 / 4,676.9 ps
+     - 20.90 / 20.9 ps
+   * - shift, FF
+     - 4,833.17 / 4,833.2 ps
+     - 7.11 / 7.1 ps
+
+What the views do not model
+---------------------------
+
+- The SRAM views are typical only, so SRAM timing, power and IR drop are
+  estimates.
+- DRC was sampled by the sign-off command, on 47 of the die's 234 windows
+  in the sixth sign-off.
+- There is no device-level LVS, because ASAP7 has no LVS deck. The metal and
+  vias were traced to the cell pins. The SRAMs are black boxes to DRC and LVS.
+- The kit has no antenna rules, so antennas were not checked.
