@@ -144,3 +144,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      -
      -
      -
+   * - `Release 1.0 <release_1.0.rst>`_, make signoff and the release run
+     - c998c42
+     - whole sign-off, release bars, views read back
+     - +39.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 45,358 placed cells
