@@ -77,6 +77,11 @@ foreach {macro source} $macro_clocks {
   }
 }
 
+# SCAN CHAINS AFTER THE TREE
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design
+
 # INSERTION DELAY
 # Both clocks come from one PLL and are timed together: the faster tree gets
 # buffers at its root until the mean arrivals at the registers agree.

@@ -55,7 +55,7 @@ $(FLOW_BUILD)/scan.odb: $(call flow_stamp,flow/scan.tcl $(FLOW_COMMON) $(FLOW_BU
     $(call flow_sections,SCAN REGIONS ROUTING)
 	$(call flow_run,flow/scan.tcl,scan)
 
-$(FLOW_BUILD)/place_gp.odb: $(call flow_stamp,flow/place_gp.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb) \
+$(FLOW_BUILD)/place_gp.odb: $(call flow_stamp,flow/place_gp.tcl flow/scan_stitch.tcl flow/scan_lib.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb) \
     $(call flow_sections,PLACEMENT SCAN REGIONS ROUTING TIMING_REPAIR)
 	$(call flow_run,flow/place_gp.tcl,place_gp)
 
@@ -63,8 +63,8 @@ $(FLOW_BUILD)/place.odb: $(call flow_stamp,flow/place.tcl $(FLOW_COMMON) $(FLOW_
     $(call flow_sections,PLACEMENT REGIONS ROUTING TIMING_REPAIR)
 	$(call flow_run,flow/place.tcl,place)
 
-$(FLOW_BUILD)/cts.odb: $(call flow_stamp,flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb) \
-    $(call flow_sections,CLOCK_TREE PINS REGIONS ROUTING TIMING_REPAIR)
+$(FLOW_BUILD)/cts.odb: $(call flow_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/scan_lib.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb) \
+    $(call flow_sections,CLOCK_TREE SCAN PINS REGIONS ROUTING TIMING_REPAIR)
 	$(call flow_run,flow/cts.tcl,cts)
 
 $(FLOW_BUILD)/grt.odb: $(call flow_stamp,flow/grt.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb) \
