@@ -133,7 +133,7 @@ set_propagated_clock [all_clocks]
 read_constraints propagated
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -21,7 +21,7 @@ if {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $e
   }
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization {*}$hold_repair_options
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
   set changed {}

@@ -16,7 +16,7 @@ read_constraints propagated
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

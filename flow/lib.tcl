@@ -66,11 +66,14 @@ proc set_parasitic_estimates {} {
 
 # STAGE DATABASES
 proc load_stage {stage {clocks ideal}} {
-  global build_dir dont_use_cells
+  global build_dir dont_use_cells hold_delay_cells
   read_libraries
   read_db $build_dir/$stage.odb
   set_parasitic_estimates
   set_dont_use $dont_use_cells
+  if {[llength $hold_delay_cells] > 0} {
+    unset_dont_use $hold_delay_cells
+  }
   read_constraints $clocks
   pad_register_file
 }

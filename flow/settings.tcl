@@ -101,6 +101,15 @@ set cts_balance_tolerance 15            ;# ps between the two mean arrivals
 set setup_margin 0
 set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
+# The kit's delay cells are barred with the other xp cells. Freed in RVT
+# for repair, one HB4xp67 gives the hold delay of three BUFx2 at FF in 1.4
+# times the area of one.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair pads only the ends under its margin; the tool hook gives the
+# option that stops it keeping further slack in hand.
+set hold_repair_options {}
+set max_utilization 85
+
 set max_utilization 85
 
 # ECO
