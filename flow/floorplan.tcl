@@ -245,6 +245,10 @@ foreach {edge patterns} $pin_groups {
   }
   set_io_pin_constraint -pin_names $ports -region $region
 }
+foreach bus $pin_order_buses {
+  set bits [lsort -integer [lmap port [get_ports $bus\[*\]] {regsub {.*\[(\d+)\]$} [get_name $port] {\1}}]]
+  set_io_pin_constraint -group -order -pin_names [lmap bit $bits {string cat $bus \[ $bit \]}]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID

@@ -52,6 +52,9 @@ set pin_groups {
   east  {cmd_* res_*}
   south {cfg_* rst_core_n rst_cfg_n scan_*}
 }
+# Buses with a constant bit keep their pins together in bit order, so that
+# the constant pin stands among its neighbours.
+set pin_order_buses {res_tdata cfg_bresp cfg_rresp}
 set clock_pins {clk_core clk_cfg}
 set clock_pin_pitch 4.320                ;# clock pins beside the middle of the south edge
 
