@@ -20,7 +20,7 @@ help:
 	@echo "make bench      every bench run in the simulator and in Verilator"
 	@echo "make synth      synthesis of gre"
 	@echo "make flow       layout from the synthesized netlist to GDS"
-	@echo "make views      hand-off views: GDS, LEF, netlist, Liberty and SPEF at SS and FF, an SDC for each mode and corner"
+	@echo "make views      hand-off views: GDS, LEF, netlist, SPEF at SS and FF, a Liberty model and an SDC for each mode and corner"
 	@echo "make views-check  reads every hand-off view back as the SoC will, against the routed DEF and the sign-off run"
 	@echo "make signoff    everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
 

@@ -175,10 +175,10 @@ flow-clean:
 $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, and a Liberty model and SPEF for each corner, each
-# corner in a session of its own. The SDC of each mode and corner reads on
-# its own, since its port delays hold the routed layout's clock arrivals as
-# numbers.
+# GDS, LEF, netlist, a SPEF for each corner, and a Liberty model and an SDC
+# for each mode and corner. Every model is written in a session of its own,
+# with one corner loaded and the mode's SDC. The SDCs read on their own, since
+# their port delays hold the routed layout's clock arrivals as numbers.
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 VIEW_DIR := $(FLOW_BUILD)/views
@@ -186,7 +186,8 @@ view_role = $(if $(filter ss,$(1)),slow,fast)
 
 # The views' parasitics come from OpenROAD's extractor with the kit's rules
 # and via resistances, as in sign-off. Unread inputs have no net in the
-# netlist, so their port entries leave the SPEF.
+# netlist, so their port entries leave the SPEF. One set of rules serves both
+# corners.
 $(VIEW_DIR)/extracted.spef: $(FLOW_BUILD)/final.odb scripts/views_extract.tcl scripts/views_spef.py
 	mkdir -p $(VIEW_DIR)
 	VIEW_DEF=$(FLOW_BUILD)/final.def VIEW_SPEF=$(VIEW_DIR)/extracted_all.spef VIEW_THREADS=$(FLOW_THREADS) \
@@ -195,16 +196,24 @@ $(VIEW_DIR)/extracted.spef: $(FLOW_BUILD)/final.odb scripts/views_extract.tcl sc
 	$(PYTHON) scripts/views_spef.py $(VIEW_DIR)/extracted_all.spef $@
 	rm $(VIEW_DIR)/extracted_all.spef
 
-$(VIEW_DIR)/gre_%.lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/extracted.spef flow/views.tcl constraints/gre_func.sdc constraints/gre_common.sdc
-	mkdir -p $(VIEW_DIR)
-	CHECK_SDC=constraints/gre_func.sdc VIEW_CORNER=$* VIEW_CORNERS="$(VIEW_CORNERS)" SIGNOFF_ROLE=$(call view_role,$*) \
-	  VIEW_SPEF=$(VIEW_DIR)/extracted.spef \
-	  $(PNR) -no_init -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
-	  || { tail -n 20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+$(VIEW_DIR)/gre_%.spef: $(VIEW_DIR)/extracted.spef
+	cp $< $@
 
-$(VIEW_DIR)/gre_%.spef: $(VIEW_DIR)/gre_%.lib ;
-$(VIEW_DIR)/gre.lef $(VIEW_DIR)/gre.v: $(VIEW_DIR)/gre_$(firstword $(VIEW_CORNERS)).lib ;
+# LIBERTY MODELS
+# The LEF and the netlist come from the first session. Arguments: mode, corner.
+define view_model_rule
+$(VIEW_DIR)/gre_$(1)_$(2).lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/gre_$(2).spef flow/views.tcl flow/lib.tcl \
+    scripts/views_kit.tcl constraints/gre_$(1).sdc constraints/gre_common.sdc
+	CHECK_SDC=constraints/gre_$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
+	  VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  $(PNR) -no_init -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/logs/views_model_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/views_model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
 
+$(VIEW_DIR)/gre.lef $(VIEW_DIR)/gre.v: $(VIEW_DIR)/gre_$(firstword $(VIEW_MODES))_$(firstword $(VIEW_CORNERS)).lib ;
+
+# STANDALONE SDC
 # Arguments: mode, corner.
 view_sdc = CHECK_SDC=constraints/gre_$(1).sdc VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
   $(OPENROAD) -no_init -no_splash -exit scripts/views_sdc.tcl > $(FLOW_BUILD)/logs/views_$(1)_$(2).log 2>&1 \
@@ -222,8 +231,8 @@ $(VIEW_DIR)/gre.gds: $(FLOW_BUILD)/gre.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-VIEW_FILES := gre.gds gre.lef gre.v $(foreach corner,$(VIEW_CORNERS),gre_$(corner).lib gre_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),gre_$(mode)_$(corner).sdc))
+VIEW_FILES := gre.gds gre.lef gre.v $(foreach corner,$(VIEW_CORNERS),gre_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),gre_$(mode)_$(corner).lib gre_$(mode)_$(corner).sdc))
 
 .NOTINTERMEDIATE: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 

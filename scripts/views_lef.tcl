@@ -62,6 +62,36 @@ if {[$master getType] ne "BLOCK"} {
   fault "macro class [$master getType], not BLOCK"
 }
 
+# SYMMETRY
+# The SoC may place the block at R0 or MY only, so the macro must state Y
+# alone. The text is read as well as the database, which keeps no trace of a
+# repeated statement.
+set channel [open $::env(VIEWS_LEF)]
+set lines [split [read $channel] \n]
+close $channel
+set inside 0
+set statements {}
+foreach line $lines {
+  if {[regexp {^\s*MACRO\s+gre\s*$} $line]} {
+    set inside 1
+  } elseif {$inside && [regexp {^\s*END\s+gre\s*$} $line]} {
+    set inside 0
+  } elseif {$inside && [regexp {^\s*SYMMETRY\s+([^;]*);} $line -> value]} {
+    lappend statements [join [regexp -all -inline {\S+} $value]]
+  }
+}
+puts "lef symmetry [expr {[llength $statements] ? [join $statements {, }] : {none}}],\
+  read as X [$master getSymmetryX] Y [$master getSymmetryY] R90 [$master getSymmetryR90]"
+if {[llength $statements] == 0} {
+  fault "macro gre has no SYMMETRY statement"
+} elseif {[llength $statements] > 1} {
+  fault "macro gre has [llength $statements] SYMMETRY statements"
+} elseif {[lindex $statements 0] ne "Y"} {
+  fault "macro gre states SYMMETRY [lindex $statements 0], not Y"
+} elseif {[$master getSymmetryX] || ![$master getSymmetryY] || [$master getSymmetryR90]} {
+  fault "macro gre reads with symmetry X [$master getSymmetryX] Y [$master getSymmetryY] R90 [$master getSymmetryR90]"
+}
+
 # OBSTRUCTIONS
 set blocked {}
 foreach box [$master getObstructions] {

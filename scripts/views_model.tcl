@@ -1,18 +1,21 @@
 # INPUTS
-foreach name {FLOW_HOME VIEWS_DIR VIEWS_WORK VIEWS_CORNER} {
+foreach name {FLOW_HOME VIEWS_DIR VIEWS_WORK VIEWS_MODE VIEWS_CORNER} {
   if {![info exists ::env($name)]} {
     puts "FAIL model: $name is not set"
     exit 1
   }
 }
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set label [string toupper $corner]
+set tag [string toupper $corner]
+set label "$mode $tag"
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
+set liberty $views/gre_${mode}_$corner.lib
+set sdc $views/gre_${mode}_$corner.sdc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set driver_library $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${label}_nldm_220122.lib.gz
-foreach file [list $views/gre_$corner.lib $views/gre.lef $views/gre.v $views/gre_func_$corner.sdc \
-              $platform_dir/lef/asap7_tech_1x_201209.lef $driver_library] {
+set driver_library $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+foreach file [list $liberty $views/gre.lef $views/gre.v $sdc $platform_dir/lef/asap7_tech_1x_201209.lef $driver_library] {
   if {![file readable $file]} {
     puts "FAIL model $label: cannot read $file"
     exit 1
@@ -21,27 +24,52 @@ foreach file [list $views/gre_$corner.lib $views/gre.lef $views/gre.v $views/gre
 file mkdir $work
 
 # PORT GROUPS
-# The specification's budgets in ps, on clk_core at 1 GHz and clk_cfg at 500 MHz.
-set groups {
-  {report_stream clk_core 450 {rpt_tvalid rpt_tdata[*] rpt_tlast} {rpt_tready}}
-  {command       clk_core 400 {cmd_valid cmd_data[*] cmd_last} {cmd_ready}}
-  {results       clk_core 400 {res_tready} {res_tvalid res_tdata[*] res_tlast}}
-  {axi4_lite     clk_cfg 1100 {cfg_awvalid cfg_awaddr[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready cfg_arvalid cfg_araddr[*] cfg_rready}
-                             {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready cfg_rvalid cfg_rdata[*] cfg_rresp[*]}}
+switch $mode {
+  func {
+    # The specification's budgets in ps, on clk_core at 1 GHz and clk_cfg at 500 MHz.
+    set groups {
+      {report_stream clk_core 450 {rpt_tvalid rpt_tdata[*] rpt_tlast} {rpt_tready}}
+      {command       clk_core 400 {cmd_valid cmd_data[*] cmd_last} {cmd_ready}}
+      {results       clk_core 400 {res_tready} {res_tvalid res_tdata[*] res_tlast}}
+      {axi4_lite     clk_cfg 1100 {cfg_awvalid cfg_awaddr[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready cfg_arvalid cfg_araddr[*] cfg_rready}
+                                 {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready cfg_rvalid cfg_rdata[*] cfg_rresp[*]}}
+    }
+    set periods {clk_core 1000 clk_cfg 2000}
+    set test_value 0
+  }
+  shift {
+    # Both clocks shift at 100 MHz, and the test controller and the block each
+    # take half a cycle at the scan ports. Chains 0 to 14 run on clk_core and
+    # chain 15 on clk_cfg.
+    set core_in {}
+    set core_out {}
+    for {set chain 0} {$chain < 15} {incr chain} {
+      lappend core_in "scan_in\[$chain\]"
+      lappend core_out "scan_out\[$chain\]"
+    }
+    set groups [list \
+      [list scan_core clk_core 5000 $core_in $core_out] \
+      [list scan_cfg clk_cfg 5000 {scan_in[15]} {scan_out[15]}]]
+    set periods {clk_core 10000 clk_cfg 10000}
+    set test_value 1
+  }
+  default {
+    puts "FAIL model $label: no port groups for mode $mode"
+    exit 1
+  }
 }
-set periods {clk_core 1000 clk_cfg 2000}
 set setup_uncertainty {clk_core 30 clk_cfg 60}
 set hold_uncertainty 8
 
 # STATED REFERENCE
-# The header of the functional SDC gives each clock's arrival at the
-# reference register, early and late.
-set channel [open $views/gre_func_$corner.sdc]
+# The header of the mode's SDC gives each clock's arrival at the reference
+# register, early and late.
+set channel [open $sdc]
 set text [read $channel]
 close $channel
 dict for {clock period} $periods {
   if {![regexp -line "^# $clock +(\[-0-9.\]+) +(\[-0-9.\]+) +(\[-0-9.\]+) +\\S+\$" $text -> mean early late]} {
-    puts "FAIL model $label: no reference arrival of $clock in gre_func_$corner.sdc"
+    puts "FAIL model $label: no reference arrival of $clock in [file tail $sdc]"
     exit 1
   }
   dict set reference $clock [list $mean $early $late]
@@ -76,7 +104,7 @@ close $channel
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views/gre.lef
 read_liberty $driver_library
-read_liberty $views/gre_$corner.lib
+read_liberty $liberty
 read_verilog $wrapper
 link_design gre_soc
 
@@ -85,6 +113,10 @@ set master [[ord::get_db] findMaster gre]
 set cell [sta::find_liberty_cell gre]
 if {$master eq "NULL" || $cell eq "NULL"} {
   puts "FAIL model $label: gre is missing from the LEF or the Liberty"
+  exit 1
+}
+if {[get_libs -quiet gre_${mode}_$corner] eq ""} {
+  puts "FAIL model $label: [file tail $liberty] holds no library gre_${mode}_$corner"
   exit 1
 }
 set lef_pins {}
@@ -119,7 +151,7 @@ dict for {clock period} $periods {
 }
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+set_case_analysis $test_value [get_ports {scan_mode scan_en}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -176,6 +208,28 @@ foreach group $groups {
   lassign $figures in_setup - in_hold - out_setup out_max out_hold out_min
   puts [format "%-14s %8s %10s %10s %10s %10s %10s %10s" $name $budget \
     [ps $in_setup] [ps $in_hold] [ps $out_setup] [ps $out_hold] [ps $out_max] [ps $out_min]]
+}
+
+# SCAN PORTS
+# Each chain has its own pair of ports, so in shift mode every scan port must
+# have setup and hold paths of its own, not only the worst of its group.
+if {$mode eq "shift"} {
+  set count 0
+  foreach group $groups {
+    lassign $group name clock budget inputs outputs
+    foreach {from_to ports} [list -from $inputs -to $outputs] {
+      foreach port $ports {
+        incr count
+        foreach min_max {max min} {
+          if {[worst_path $min_max $from_to [get_ports $port]] eq ""} {
+            puts "FAIL model $label: $port has no $min_max path"
+            set failed 1
+          }
+        }
+      }
+    }
+  }
+  puts "model $label: $count scan ports, each checked for setup and hold paths of its own"
 }
 
 if {$failed} {
