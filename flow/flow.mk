@@ -71,7 +71,11 @@ $(FLOW_BUILD)/grt.odb: $(call flow_stamp,flow/grt.tcl $(FLOW_COMMON) $(FLOW_BUIL
     $(call flow_sections,REGIONS ROUTING TIMING_REPAIR)
 	$(call flow_run,flow/grt.tcl,grt)
 
-$(FLOW_BUILD)/route.odb: $(call flow_stamp,flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grt.odb) \
+$(FLOW_BUILD)/recover.odb: $(call flow_stamp,flow/recover.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grt.odb) \
+    $(call flow_sections,REGIONS ROUTING TIMING_REPAIR RECOVERY)
+	$(call flow_run,flow/recover.tcl,recover)
+
+$(FLOW_BUILD)/route.odb: $(call flow_stamp,flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/recover.odb) \
     $(call flow_sections,ROUTING FINISH)
 	$(call flow_run,flow/route.tcl,route)
 
@@ -83,7 +87,7 @@ $(FLOW_BUILD)/final.odb: $(call flow_stamp,flow/final.tcl $(FLOW_COMMON) $(FLOW_
     $(call flow_sections,FINISH)
 	$(call flow_run,flow/final.tcl,final)
 
-FLOW_STAGES := floorplan scan place_gp place cts grt route eco final
+FLOW_STAGES := floorplan scan place_gp place cts grt recover route eco final
 .PHONY: $(addprefix flow-,$(FLOW_STAGES))
 $(foreach stage,$(FLOW_STAGES),$(eval flow-$(stage): $(FLOW_BUILD)/$(stage).odb))
 

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/lib.tcl
-load_stage grt propagated
+load_stage recover propagated
 
 # Fill takes the room that the padding kept free around the file's cells.
 pad_register_file 0

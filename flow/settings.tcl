@@ -113,7 +113,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set hold_repair_options {}
 set max_utilization 85
 
-set max_utilization 85
+# RECOVERY
+set recover_percent 100                  ;# share of the paths with slack that give it back
 
 # ECO
 # Per endpoint, the sign-off view reads hold at most 4.9 ps below the flow's
