@@ -64,9 +64,52 @@ proc by_u {items positions} {
   return [lmap entry [lsort -real -index 1 $keyed] {lindex $entry 0}]
 }
 
+# Each next item the nearest to the last, from a start point. Every hop
+# from a register-file flop loads its read net, so hops are kept short.
+proc nearest_order {items positions start} {
+  set left [dict create]
+  foreach item $items position $positions {
+    dict set left $item $position
+  }
+  set order {}
+  set here $start
+  while {[dict size $left] > 0} {
+    set best ""
+    set best_distance 1e18
+    dict for {item position} $left {
+      set distance [expr {abs([lindex $position 0] - [lindex $here 0]) + abs([lindex $position 1] - [lindex $here 1])}]
+      if {$distance < $best_distance} {
+        set best $item
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    set here [dict get $left $best]
+    dict unset left $best
+  }
+  return $order
+}
+
+# Leaves of a group from south to north, or from north to south where the
+# chain stands nearer the group's north end. A register-file group spans the
+# file's height, and a sweep leaves no long hop back across it.
+proc sweep_order {items positions start} {
+  set keyed {}
+  foreach item $items position $positions {
+    lappend keyed [list $item [lindex $position 1]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set south [lindex $keyed 0 1]
+  set north [lindex $keyed end 1]
+  if {abs([lindex $start 1] - $north) < abs([lindex $start 1] - $south)} {
+    set keyed [lreverse $keyed]
+  }
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
 # Flops of one strip in chain order: gate groups and ungated leaves along
-# the U, the leaves of a gate group along the U, the flops of a leaf along
-# the U
+# the U, the leaves of a group in a sweep, the flops of a leaf each nearest
+# to the last
 proc grouped_order {flops} {
   global strip_middle
   set xs [lmap inst $flops {lindex [centre $inst] 0}]
@@ -92,12 +135,15 @@ proc grouped_order {flops} {
     lappend positions [centroid $insts]
   }
   set order {}
+  set here [list $strip_middle 0]
   foreach node [by_u $nodes $positions] {
     set node_leaves [dict get $gates $node]
     set leaf_positions [lmap leaf $node_leaves {centroid [dict get $leaves $leaf]}]
-    foreach leaf [by_u $node_leaves $leaf_positions] {
+    foreach leaf [sweep_order $node_leaves $leaf_positions $here] {
       set insts [dict get $leaves $leaf]
-      lappend order {*}[by_u $insts [lmap inst $insts {centre $inst}]]
+      set flop_order [nearest_order $insts [lmap inst $insts {centre $inst}] $here]
+      lappend order {*}$flop_order
+      set here [centre [lindex $flop_order end]]
     }
   }
   return $order
@@ -197,6 +243,7 @@ proc port_centre {name} {
 set hops [dict create leaf 0 gate 0 across 0]
 set hop_length 0.0
 set long_hops 0
+set long_list {}
 set port_length 0.0
 for {set i 0} {$i < $scan_chain_count} {incr i} {
   set port_length [expr {$port_length + [distance [port_centre "scan_in\[$i\]"] [centre [lindex $chains($i) 0]]]}]
@@ -206,17 +253,19 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     if {$previous ne ""} {
       set length [distance [centre $previous] [centre $inst]]
       set hop_length [expr {$hop_length + $length}]
-      if {$length > 20} {
-        incr long_hops
-      }
       set from [[$previous findITerm CLK] getNet]
       set to [[$inst findITerm CLK] getNet]
       if {$from eq $to} {
-        dict incr hops leaf
+        set kind leaf
       } elseif {[gate_above $from] eq [gate_above $to] && [gate_above $to] ne ""} {
-        dict incr hops gate
+        set kind gate
       } else {
-        dict incr hops across
+        set kind across
+      }
+      dict incr hops $kind
+      if {$length > 20} {
+        incr long_hops
+        lappend long_list [list $length $kind [$previous getName] [$inst getName]]
       }
     }
     set previous $inst
@@ -232,5 +281,8 @@ puts $report "hop_length_um [format %.0f $hop_length]"
 puts $report "hops_over_20um $long_hops"
 puts $report "port_wire_length_um [format %.0f $port_length]"
 puts $report "buffers_removed $removed"
+foreach hop [lrange [lsort -real -decreasing -index 0 $long_list] 0 19] {
+  puts $report [format "long_hop %.1f %s %s -> %s" {*}$hop]
+}
 close $report
 puts "scan reorder: [dict get $hops leaf] hops inside a leaf, [dict get $hops gate] between leaves of one gate, [dict get $hops across] between groups; $removed unloaded buffers removed"
