@@ -8,6 +8,7 @@ include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/views.mk
+-include scripts/breakdown.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/gre.toml
