@@ -11,7 +11,75 @@ estimate_parasitics -global_routing
 read_constraints propagated
 estimate_parasitics -global_routing
 report_cell_usage
-repair_timing -recover_power $recover_percent -setup_margin $setup_margin
+repair_timing -recover_power $recover_percent -setup_margin $recover_setup_margin
+
+# THRESHOLD VOLTAGE BY SLACK
+# Each cell outside the clock network moves to the next higher threshold
+# voltage (SLVT to LVT, LVT to RVT) where the worst setup slack through its
+# pins stays above the margin. Cells go in order of falling slack, and a swap
+# that leaves less than the margin is taken back. The footprint stays, so
+# nothing moves.
+proc worst_pin_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ni {input output}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc in_clock_network {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach {from to} $recover_vt_steps {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_75t_$from $name] || [$inst isFixed] || [in_clock_network $inst]} {
+      continue
+    }
+    set master [$db findMaster [regsub "_75t_$from\$" $name "_75t_$to"]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    lappend candidates [list $inst [worst_pin_slack $inst] $master]
+  }
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    lassign $entry inst slack master
+    if {$slack < $recover_setup_margin} {
+      break
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if {[worst_pin_slack $inst] < $recover_setup_margin} {
+      $inst swapMaster $old
+    } else {
+      incr swapped
+    }
+  }
+  puts "threshold voltage $from to $to: $swapped of [llength $candidates] cells"
+}
+report_wns
+report_worst_slack -min
+
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

@@ -114,7 +114,11 @@ set hold_repair_options {}
 set max_utilization 85
 
 # RECOVERY
+# Routing moved the worst setup slack by up to 5.2 ps from the global-route
+# estimate; recovery keeps twice that.
 set recover_percent 100                  ;# share of the paths with slack that give it back
+set recover_setup_margin 10
+set recover_vt_steps {SL L L R}          ;# SLVT to LVT, then LVT to RVT
 
 # ECO
 # Per endpoint, the sign-off view reads hold at most 4.9 ps below the flow's
