@@ -77,6 +77,79 @@ foreach {macro source} $macro_clocks {
   }
 }
 
+# SLOW TREE NETS
+# A gate that the tree builder does not copy can drive its leaf buffers over
+# the whole register file through one buffer and one net. The far leaf
+# buffers then see slow edges and their flops the latest clock (99 ps of slew
+# and 64 ps of skew at SS on one such net). The driving buffer of a net whose
+# slowest edge at a leaf buffer exceeds the limit gets a twin on the same
+# input, placed beside it, and the twins take the two halves of the leaf
+# buffers across the longer side of their spread. No level is added and the
+# gate's own net stays short, so the branch keeps its insertion delay.
+estimate_parasitics -placement
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 4} {
+    continue
+  }
+  set slowest 0
+  set points {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      set slowest -1
+      break
+    }
+    set pin [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]]
+    set slowest [expr {max($slowest, [get_property $pin slew_max_rise])}]
+    lappend points [list $iterm {*}[centre_um $inst]]
+  }
+  if {$slowest <= $cts_split_slew} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set name [$net getName]
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_twin"]
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "${name}_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  set moved [lrange $sorted $half end]
+  foreach point $moved {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation {*}[$driver getLocation]
+  $twin setPlacementStatus PLACED
+  puts "split $name: [llength $loads] leaf buffers, slowest edge [format %.0f $slowest] ps, [llength $moved] to [$twin getName]"
+  incr split
+}
+if {$split > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SCAN CHAINS AFTER THE TREE
 source [file dirname [info script]]/scan_reorder.tcl
 estimate_parasitics -placement

@@ -92,6 +92,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_sink_slew 55                    ;# ps at SS, held under 60 ps at TT after routing
 set cts_tool_options {}
+set cts_split_slew 60                    ;# ps at SS on a net of leaf buffers, as at the register pins
 set cts_latency_target {250 300}         ;# ps
 set cts_skew_target 60
 set cts_skew_aim 52                      ;# the tree's own bound, with room for routing under the target
