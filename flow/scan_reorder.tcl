@@ -149,8 +149,8 @@ proc grouped_order {flops} {
   return $order
 }
 
-# The net that feeds a chain's first flop: the port's own input buffer's
-# output where the port has one
+# The net that feeds a chain's first flop: the output of the port's own
+# input buffer, or delay cell, where the port has one
 proc chain_head {index} {
   set net [port_net "scan_in\[$index\]"]
   set loads {}
@@ -161,14 +161,15 @@ proc chain_head {index} {
   }
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }
   return $net
 }
 
-# Buffers and inverters that fed only scan inputs are left with no load.
+# Buffers, delay cells and inverters that fed only scan inputs are left
+# with no load. Repair may have made a port buffer a delay cell.
 proc remove_unloaded_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -176,7 +177,7 @@ proc remove_unloaded_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         continue
       }
       set output [$inst findITerm Y]
