@@ -75,7 +75,11 @@ foreach {line name} [regexp -all -line -inline {^ (\S+)$} $annotation] {
       continue
     }
   } else {
-    set net [get_nets -of_objects [get_pins $name]]
+    # An output with no net at all drives nothing.
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
   }
   if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     lappend bare $name
