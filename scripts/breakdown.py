@@ -5,7 +5,9 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "scan", "place_gp", "place", "cts", "grt", "route", "eco", "final"]
+STAGES = ["floorplan", "scan", "place_gp", "place", "cts", "grt", "recover", "route", "eco", "final"]
+# Layouts from before the recovery stage have no recover.v.
+OPTIONAL_STAGES = {"recover"}
 SPEC_SRAM_MW = {"fakeram_256x128": 4.0, "fakeram7_256x32": 1.5}
 RELEASE_PLACED_CELLS = 45358
 
@@ -419,8 +421,10 @@ def main():
     first_stage = {}
     previous = set()
     rows = []
-    stage_sets = {stage: stage_names(os.path.join(args.flow, f"{stage}.v")) for stage in STAGES}
-    for stage in STAGES:
+    stages = [stage for stage in STAGES
+              if stage not in OPTIONAL_STAGES or os.path.exists(os.path.join(args.flow, f"{stage}.v"))]
+    stage_sets = {stage: stage_names(os.path.join(args.flow, f"{stage}.v")) for stage in stages}
+    for stage in stages:
         present = {name for name in stage_sets[stage] if name.startswith("hold") and re.match(r"hold\d+$", name)}
         added = present - previous
         removed = previous - present
@@ -428,7 +432,7 @@ def main():
             first_stage.setdefault(name, stage)
         log = os.path.join(args.flow, "logs", f"{stage}.log")
         logged = log_hold_inserts(log)
-        if added or removed or logged or STAGES.index(stage) >= STAGES.index("place"):
+        if added or removed or logged or stages.index(stage) >= stages.index("place"):
             kept = len([name for name in added if name in insts])
             rows.append([stage, len(added), len(removed), kept, logged])
         previous = present
@@ -565,7 +569,7 @@ def main():
         groups[label] += 1
         group_area[label] += insts[name]["area"]
         by_stage[label][first_stage[name]] += 1
-    stages = [stage for stage in STAGES if any(by_stage[label][stage] for label in groups)]
+    stages = [stage for stage in stages if any(by_stage[label][stage] for label in groups)]
     rows = [[label, groups[label], f"{group_area[label]:.1f}", *[by_stage[label][stage] for stage in stages]]
             for label in sorted(groups, key=lambda key: -groups[key])]
     rows.append(["all hold buffers", len(holds), f"{sum(group_area.values()):.1f}",
