@@ -4,8 +4,9 @@ Integration notes
 These notes are for the SoC integration of the two ``gre`` instances, one for
 each carrier. The ports, registers and transfer rules are in the interface
 notes. The hand-off views are built by ``make views`` (see the README).
-The figures below come from the sixth sign-off, ``signoff run --record`` on
-commit f2c447f, which gave SIGNOFF PASS (28 checks passed, none failed).
+The figures below come from the seventh sign-off, ``signoff run --record``
+on commit da92c8e, which gave SIGNOFF PASS (28 checks passed, none failed),
+and release 1.1 rebuilt that layout.
 
 Outline and pins
 ----------------
@@ -26,8 +27,8 @@ Outline and pins
      - M1 to M7, blocked over the whole block in the LEF abstract. M8 and M9
        are free
    * - Contents
-     - 45,358 placed standard cells (fill, decap and tap cells aside) and
-       four SRAMs, sixth sign-off (commit f2c447f)
+     - 42,568 placed standard cells (fill, decap and tap cells aside) and
+       four SRAMs, seventh sign-off (commit da92c8e)
 
 The report stream is on the west edge, north of the macro band. The command
 and result ports are on the east edge. The AXI4-Lite, clock, reset and scan
@@ -36,13 +37,10 @@ below are generated from the routed layout.
 
 .. include:: gre_pins.rst
 
-Three outputs are constant 0 and are driven from one tie cell at the
-south-east corner, each through its own port buffer: ``res_tdata[31]``,
-``cfg_bresp[0]`` and ``cfg_rresp[0]``. The pin placer put them beside that
-cell, apart from their groups, which is why the spans of the result and
-AXI4-Lite groups reach 2.316 um on the east edge and 170.892 um on the south
-edge. They sit at the same places in the sixth sign-off (commit f2c447f) as
-in the fifth.
+Three outputs are constant 0: ``res_tdata[31]``, ``cfg_bresp[0]`` and
+``cfg_rresp[0]``. Each is driven by a tie cell of its own beside its pin. The
+``res_tdata``, ``cfg_bresp`` and ``cfg_rresp`` pins stand together in bit
+order, so each constant pin sits between its neighbours in its group.
 
 Orientation
 -----------
@@ -77,8 +75,8 @@ Mirroring about the Y axis also mirrors what is inside:
 - The clock pins swap places, ``clk_core`` then sits east of ``clk_cfg``,
   both still within 2.2 um of the middle of the south edge.
 
-The LEF abstract has no ``SYMMETRY`` statement today. It must state
-``SYMMETRY Y`` (or ``X Y``) before a placer accepts MY.
+The LEF abstract states ``SYMMETRY Y``, so a placer accepts R0 and MY and
+refuses MX and R180.
 
 Power
 -----
@@ -94,20 +92,23 @@ with an M7 strap of the same net (96 points a net). The feed points are in the
 sign-off configuration, generated from the routed layout by
 ``scripts/power_sources.py``. A coarser SoC grid raises the block's drop, and
 the block's 2 percent static limit at SS (12.6 mV) is its own share: the
-SoC's grid drop comes on top. The sixth sign-off (commit f2c447f) gave
+SoC's grid drop comes on top. The seventh sign-off (commit da92c8e) gave
 6.7 mV (1.07 percent) on VDD and 6.4 mV (1.02 percent) on VSS, an estimate
 because the SRAM views are typical only.
 
 The macros are assumed to draw 4 mW each (fakeram_256x128) and 1.5 mW each
 (fakeram7_256x32) at SS.
 
-On the sustained workload (n = 12) the block draws 30.7 mW at SS (sixth
-sign-off, commit f2c447f). Of this, 22.6 mW is the SRAMs: 11.6 mW from their
-typical-only Liberty views at the workload's activity, and the 11.0 mW
-assumed above, which the power analysis adds on top. Both stand for the same
-SRAM power, so 30.7 mW is an upper estimate. The standard cells take 8.1 mW,
-of which 1.9 mW is the clock network. Glitch power is left out, because the
-activity comes from a simulation without cell delays.
+On the sustained workload (n = 12) the block draws 18.8 mW at SS: 7.8 mW in
+its own standard cells and 11.0 mW in the SRAMs on the assumption above
+(seventh sign-off, commit da92c8e, split by ``make breakdown``). This is the
+figure for the SoC's power budget. Of the 7.8 mW, 5.3 mW is the clock
+network, 3.3 mW of it at the flops' clock pins, and 0.16 mW is leakage. The
+SRAMs' own typical-only Liberty views give 11.6 mW instead of 11.0 mW at
+the workload's activity, so the block comes to 19.4 mW on that basis. The
+sign-off command's power figure (30.4 mW) adds both SRAM figures and counts
+the SRAMs twice. Glitch power is left out, because the activity comes from
+a simulation without cell delays.
 
 Clocks and port budgets
 -----------------------
@@ -117,8 +118,8 @@ as ``clk_core`` with aligned rising edges. The two clocks are timed as
 synchronous and there are no synchronizers between them.
 
 Both trees are built to the same insertion delay, inside the specification's
-350 ps and 80 ps of skew in every mode and corner. The sixth sign-off
-(commit f2c447f) measured the same in both modes:
+350 ps and 80 ps of skew in every mode and corner. The seventh sign-off
+(commit da92c8e) measured the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -130,23 +131,23 @@ Both trees are built to the same insertion delay, inside the specification's
        extraction)
    * - SS
      - ``clk_core``
-     - 233.1 ps
-     - 234.8 / 251.3 / 278.6 / 43.9 ps
+     - 223.7 ps
+     - 207.8 / 240.4 / 266.1 / 58.3 ps
    * - SS
      - ``clk_cfg``
-     - 227.6 ps
-     - 240.0 / 243.6 / 246.5 / 6.5 ps
+     - 228.0 ps
+     - 237.6 / 242.9 / 246.0 / 8.4 ps
    * - FF
      - ``clk_core``
-     - 138.6 ps
-     - 134.7 / 148.2 / 173.6 / 38.9 ps
+     - 134.0 ps
+     - 120.7 / 142.8 / 164.6 / 44.0 ps
    * - FF
      - ``clk_cfg``
-     - 136.7 ps
-     - 141.5 / 145.5 / 148.6 / 7.1 ps
+     - 137.4 ps
+     - 141.3 / 145.5 / 148.1 / 6.8 ps
 
-Sign-off read 41.8 ps of clock skew and 37.0 ps of clock slew at the
-registers at TT. The clock of every port register arrives within 11.4 ps of
+Sign-off read 53.5 ps of clock skew and 33.9 ps of clock slew at the
+registers at TT. The clock of every port register arrives within 14.7 ps of
 its clock's mean (``clk_core`` at SS is the worst).
 
 Every port budget counts from the mean clock arrival at the block's registers
@@ -227,7 +228,8 @@ Test
 
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode``
 high. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. No chain mixes
-clocks. The chains of the sixth sign-off (commit f2c447f) are:
+clocks. The chains are cut in strips and ordered by clock group (the plan,
+Test), and those of the seventh sign-off (commit da92c8e) are:
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +261,17 @@ Hand-off views
 ``make views`` writes the views to ``build/flow/views``:
 
 - the GDS, with the pin shapes labelled;
-- the LEF abstract;
+- the LEF abstract, which states ``SYMMETRY Y``;
 - the final netlist, without filler, decap and tap cells. The clock-tree
-  builder copied the register file's word clock gates 23 times, so the
-  netlist holds more clock gates than the RTL (43 against 20 in the sixth
-  sign-off). Sign-off's equivalence check proved it equal to the
+  builder copied eight of the register file's word clock gates three times
+  each, so the netlist holds more clock gates than the RTL (44 against 20 in
+  the seventh sign-off). Sign-off's equivalence check proved it equal to the
   synthesized netlist;
-- a Liberty model at SS and one at FF, for functional mode only. Each is
-  written in a timing session with only its own corner loaded, from the
-  functional constraints without port drivers, so that the SoC's own
-  drivers apply;
+- a Liberty model for each mode and corner (``gre_func_ss.lib``,
+  ``gre_func_ff.lib``, ``gre_shift_ss.lib`` and ``gre_shift_ff.lib``, with
+  library names to match). Each is written in a timing session of its own
+  with only its corner loaded, from the mode's constraints without port
+  drivers, so that the SoC's own drivers apply;
 - a SPEF at SS and one at FF. Both come from one extraction, since one set
   of rules serves both corners. It is made as in sign-off, with OpenROAD's
   extractor and the kit's rules and via resistances, so timing the views
@@ -277,13 +280,21 @@ Hand-off views
   ``gre_func_ff.sdc``, ``gre_shift_ss.sdc`` and ``gre_shift_ff.sdc``),
   written by ``scripts/views_sdc.tcl`` and read with no other file.
 
+In shift mode ``scan_mode`` bypasses the reset synchronizers, so the shift
+models also carry combinational arcs from ``rst_core_n`` and ``rst_cfg_n``
+to the ready and valid outputs (``rpt_tready``, ``cmd_ready``,
+``res_tvalid``, the AXI4-Lite ready outputs, ``cfg_bvalid`` and
+``cfg_rvalid``), and a setup arc from ``rst_core_n`` against ``clk_cfg``.
+The functional models have none of these. The scan ports have the same arcs
+in both modes.
+
 The standalone SDCs count every port delay from the clock edge at the
 block's clock port. Each delay holds the budget above shifted by the clock
 arrival at a reference register, which is the register nearest the mean
 arrival of that clock's registers. The ``-max`` delays take its late arrival
 and the ``-min`` delays its early arrival. Input delays add the arrival and
 output delays subtract it. The header of each SDC lists the reference for
-each clock. For the sixth sign-off (commit f2c447f) they are the same in
+each clock. For the seventh sign-off (commit da92c8e) they are the same in
 both modes:
 
 .. list-table::
@@ -320,9 +331,9 @@ both modes:
      - 145.92 ps
      - ``u_csr/sinr_q[146]$_DFFE_PP_``
 
-At SS, for example, the report stream's inputs get ``-max`` 701.93 ps
-(450 + 251.93) and ``-min`` 214.19 ps, and ``rpt_tready`` gets ``-max``
-198.07 ps (450 - 251.93) and ``-min`` -214.19 ps.
+At SS, for example, the report stream's inputs get ``-max`` 692.33 ps
+(450 + 242.33) and ``-min`` 205.03 ps, and ``rpt_tready`` gets ``-max``
+207.67 ps (450 - 242.33) and ``-min`` -205.03 ps.
 
 The SoC applies the same budgets to each of the two instances. Because the
 budgets count from the mean arrival, the SoC's own launching and capturing
@@ -340,14 +351,14 @@ read report-stream input hold at FF about 40 ps optimistic (51.7 ps against
 
 In shift mode, OpenSTA with the kit's clock-gate Liberty as shipped passes
 no rising clock edge through a clock gate whose SE is held at 1. That left
-7,031 of the 10,121 register clock pins without a clock on the sixth
-sign-off's layout. The read-back reads a run-time copy of the sequential
+7,031 of the 10,121 register clock pins without a clock on release 1.0's
+layout. The read-back reads a run-time copy of the sequential
 libraries without that arc's condition (``scripts/views_kit.tcl``), and an
 SoC flow that times shift mode in OpenSTA needs the same.
 
 ``make views-check`` reads every view back as the SoC will, each in a fresh
-session with the kit's files and the views alone. On the views of the sixth
-sign-off (commit f2c447f) every part passed:
+session with the kit's files and the views alone. On the views of the seventh
+sign-off (commit da92c8e) every part passed:
 
 - the LEF's 419 pins equal the routed DEF's in name, direction, layer, edge
   and rectangle;
@@ -355,7 +366,7 @@ sign-off (commit f2c447f) every part passed:
   slacks within 0.1 ps in both modes at SS and FF (table below);
 - each Liberty model, instantiated in a wrapper with the SoC's derate and
   propagated clocks, meets the budget of every port group, with at least
-  8.4 ps of slack (AXI4-Lite input hold at FF);
+  5.0 ps of slack (report-stream input hold at FF, functional model);
 - the GDS has the LEF's outline, the four SRAMs as empty cells, and a label
   on a pin shape for each of the 419 pins.
 
@@ -366,17 +377,17 @@ sign-off (commit f2c447f) every part passed:
      - Setup WNS, views / sign-off
      - Hold WNS, views / sign-off
    * - func, SS
-     - 39.02 / 39.0 ps
-     - 20.90 / 20.9 ps
+     - 20.44 / 20.4 ps
+     - 20.39 / 20.4 ps
    * - func, FF
-     - 330.65 / 330.7 ps
-     - 7.11 / 7.1 ps
+     - 303.17 / 303.2 ps
+     - 4.87 / 4.9 ps
    * - shift, SS
-     - 4,676.87 / 4,676.9 ps
-     - 20.90 / 20.9 ps
+     - 4,623.27 / 4,623.3 ps
+     - 20.39 / 20.4 ps
    * - shift, FF
-     - 4,833.17 / 4,833.2 ps
-     - 7.11 / 7.1 ps
+     - 4,813.68 / 4,813.7 ps
+     - 4.87 / 4.9 ps
 
 What the views do not model
 ---------------------------
@@ -384,7 +395,7 @@ What the views do not model
 - The SRAM views are typical only, so SRAM timing, power and IR drop are
   estimates.
 - DRC was sampled by the sign-off command, on 47 of the die's 234 windows
-  in the sixth sign-off.
+  in the seventh sign-off.
 - There is no device-level LVS, because ASAP7 has no LVS deck. The metal and
   vias were traced to the cell pins. The SRAMs are black boxes to DRC and LVS.
 - The kit has no antenna rules, so antennas were not checked.

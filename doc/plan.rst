@@ -464,6 +464,27 @@ placement. Every clock gate is a ``gre_clock_gate`` with its test enable on
 ``scan_en``. The register file has one gate per word. The lanes, the
 correlation store and the evaluator are gated when idle.
 
+Once the clock tree is built, the chains are stitched again by clock group.
+A hop between flops of two clock-gate copies sees the skew between the
+copies, and in release 1.0 such hops took about 2,000 hold buffers. The
+``clk_core`` flops are cut into 15 strips of equal count from west to east,
+one chain each, and within a strip:
+
+- the flops under one clock-gate copy follow each other, and every ungated
+  leaf is a group of its own;
+- the groups follow a U through the strip, up its west half and down its
+  east half, so both ends of the chain lie near the scan ports on the south
+  edge;
+- the leaves of a group follow a south-north sweep, in the direction nearest
+  to where the chain stands, and the flops of a leaf follow each other
+  nearest first.
+
+A hop then leaves a group only where the group ends. Chain lengths stay
+within one flop of each other (631 or 632) and the ports keep their places.
+The sweep matters in the register file, whose word groups span its height:
+every hop from a storage flop hangs on that flop's read net, so a hop back
+across the file would lengthen the one-cycle read path's wire.
+
 Size
 ----
 
@@ -541,9 +562,21 @@ sixteen leaf buffers across the file, so the flops of one word arrived up to
 28 ps apart and the file as a whole 55 ps apart and 30 ps after the rest of the
 tree. The tree builder now copies the word gates, so that each copy clocks a
 compact group of slices, and bounds the tree's own skew at 52 ps. On the sixth
-sign-off's layout ``clk_core`` has a mean arrival of 233 ps at SS and 42 ps of
+sign-off's layout ``clk_core`` had a mean arrival of 233 ps at SS and 42 ps of
 skew (44 ps at SS and 39 ps at FF by the project's own check, SRAM clock pins
 included), against 64 ps before (run records, clock skew).
+
+The tree builder does not copy every word gate, and which it copies follows
+the placement. An uncopied gate drives its sixteen leaf buffers across the
+file through one buffer and one net, and the far leaves then see slow edges.
+After the tree, every buffer whose slowest edge at a leaf buffer exceeds
+60 ps at SS gets a twin on the same input, beside it, and the two share the
+leaf buffers by halves across the longer side of their spread. No level is
+added, so the branch keeps its insertion delay. On one placement this took
+the latest flops from 289 to 271 ps at SS (run records, recovery). On the
+seventh sign-off's layout ``clk_core`` has 58 ps of skew at SS and 44 ps at
+FF by the project's own check (54 ps by sign-off), with a mean arrival of
+224 ps at SS.
 
 The power grid uses M1 and M2 rails and M5, M6 and M7 straps. The block's supply pins are its M7 straps,
 because signals use M1 to M7 and the SoC grid owns M8 and M9. The IR-drop
@@ -594,3 +627,25 @@ The ECO stage therefore keeps 6 ps of hold slack in the flow's view, the
 larger of the two measured differences rounded up with 1 ps to spare, and no
 setup margin. The clock-tree and global-route stages keep their own 10 ps of
 hold, which covers the estimate of wires before routing.
+
+Every hold repair pads only the ends under its margin and keeps no further
+slack in hand, and it may use the kit's RVT delay cells (HB1xp67 to HB4xp67),
+which the other weak cells' bar would otherwise keep out. One HB4xp67 gives
+the FF hold delay of three BUFx2 in 1.4 times the area of one.
+
+Recovery
+~~~~~~~~
+
+Repair before the routes sizes cells up and lowers threshold voltages on
+paths that later have slack. A recovery stage between global and detailed
+routing gives that back on the global-route estimates. Every path keeps
+10 ps of setup slack, twice the largest change that routing made to the
+global-route estimate of the worst slack in our runs, and the ECO stage
+restores its own margin after routing. The repair's power recovery runs
+first. Then every cell outside the clock network moves to the next higher
+threshold voltage (SLVT to LVT, then LVT to RVT), in order of falling slack,
+where the worst setup slack through its pins stays above the margin. The
+footprint stays, so no cell moves. Hold is then repaired again under its
+margin. Leakage is a small share of the block's power (0.35 mW of 8.1 mW in
+release 1.0), but SLVT cells drew 61 percent of it from under 5 percent of
+the cells, so the threshold-voltage mix is where recovery pays.

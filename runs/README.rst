@@ -153,3 +153,48 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 45,358 placed cells
+   * - `Baseline 1.0 <baseline_1.0.rst>`_, power, area and hold buffers by class
+     - c998c42 runs
+     - breakdown of the release 1.0 layout and sign-off run
+     - +39.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     -
+     -
+     - 45,358 placed cells, 7,497 cells, 8.097 mW own cells
+   * - `Scan chains by clock group <scan_chains_1.1.rst>`_, two orders and four repairs
+     - 03eff79 to da92c8e
+     - tree stage, then GDS
+     - +5.3 to +35.4 (flow)
+     - 0
+     - +6.2 to +8.9 (flow)
+     - 0 after detailed route
+     - 0 (router)
+     - hold buffers 3,667 to 746; 42,126 to 43,999 cells in the flow netlist
+   * - `Power and area recovery <recovery_1.1.rst>`_, three sign-off runs that failed only the record, one tree trial
+     - bb7737f to 57dcb85
+     - whole sign-off
+     - +17.7 to +32.3 (sign-off)
+     - 0
+     - +5.3 to +7.2 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 7,251 to 7,273 cells
+   * - `Seventh sign-off <signoff_7.rst>`_
+     - da92c8e
+     - whole sign-off
+     - +20.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 42,568 placed cells, 7,244 cells
+   * - `Release 1.1 <release_1.1.rst>`_, make signoff and the release run
+     - b230d26
+     - whole sign-off, release bars, views read back
+     - +20.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 42,568 placed cells
