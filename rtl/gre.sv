@@ -120,6 +120,7 @@ module gre #(
   ) u_csr (
     .clk           (clk_cfg),
     .rst_n         (cfg_rst_n),
+    .scan_en       (scan_en),
     .close_n       (cfg_close_n),
     .cfg_awvalid   (cfg_awvalid),
     .cfg_awready   (cfg_awready),
@@ -181,6 +182,7 @@ module gre #(
   gre_rpt_table u_rpt_table (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_en     (rpt_write_en),
     .write_addr   (rpt_write_addr),
     .write_data   (rpt_write_data),
@@ -208,6 +210,7 @@ module gre #(
   ) u_cmd_rx (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .close_n    (core_close_n[2]),
     .cmd_valid  (cmd_valid),
     .cmd_ready  (cmd_ready),
@@ -248,6 +251,7 @@ module gre #(
   ) u_fetch (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .core_open     (core_open),
     .settings_req  (settings_req),
     .settings_ctrl (settings_ctrl),
@@ -337,6 +341,7 @@ module gre #(
   ) u_seq (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .set_start    (set_start),
     .set_n        (set_n),
     .cand_i2      (cand_i2),
@@ -465,6 +470,7 @@ module gre #(
   gre_ranker u_ranker (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .set_start   (set_start),
     .rank_taken  (rank_taken),
     .in_valid    (eval_valid),
@@ -490,6 +496,7 @@ module gre #(
   ) u_res_tx (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .close_n     (core_close_n[2]),
     .rank_valid  (rank_valid),
     .rank_score  (rank_score),

@@ -4,6 +4,7 @@ module gre_cmd_rx #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        close_n,
 
   // COMMAND PORT

@@ -5,6 +5,7 @@ module gre_csr #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         close_n,
 
   // AXI4-LITE SLAVE

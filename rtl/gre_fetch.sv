@@ -5,6 +5,7 @@ module gre_fetch #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         core_open,
 
   // SETTINGS TRANSFER FROM THE REGISTER BLOCK

@@ -2,6 +2,7 @@
 module gre_ranker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         set_start,
   input  logic         rank_taken,
 

@@ -4,6 +4,7 @@ module gre_res_tx #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        close_n,
 
   // RANKER

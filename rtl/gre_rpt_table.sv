@@ -2,6 +2,7 @@
 module gre_rpt_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // INGEST WRITE TO THE FILL TABLE
   input  logic        write_en,

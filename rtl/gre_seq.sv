@@ -4,6 +4,7 @@ module gre_seq #(
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // SET CONTROL
   input  logic                                   set_start,
