@@ -144,12 +144,19 @@ module gre_csr #(
   end
 
   // WRITE CHANNEL
-  always_ff @(posedge clk) begin
-    if (write_state_q == WRITE_IDLE) begin
-      write_word_q <= cfg_awaddr[15:2];
-      write_data_q <= cfg_wdata;
-      write_strb_q <= cfg_wstrb;
-    end
+  logic write_request_clk;
+
+  gre_clock_gate u_gate_write_request (
+    .clk         (clk),
+    .enable      ((write_state_q == WRITE_IDLE) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_request_clk)
+  );
+
+  always_ff @(posedge write_request_clk) begin
+    write_word_q <= cfg_awaddr[15:2];
+    write_data_q <= cfg_wdata;
+    write_strb_q <= cfg_wstrb;
   end
 
   always_ff @(posedge clk) begin
@@ -229,32 +236,77 @@ module gre_csr #(
   end
 
   // REGISTERS
+  logic register_write;
+
+  assign register_write = (write_state_q == WRITE_APPLY) & ~write_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctrl_q     <= 2'b11;
-      cb_index_q <= 8'd0;
-      cb_data_q  <= '0;
-      sinr_q     <= SINR_DEFAULT;
-    end else if (write_state_q == WRITE_APPLY && !write_error) begin
-      if (write_is_ctrl) begin
-        ctrl_q <= write_data_q[1:0];
-      end
-      if (write_is_cb_index) begin
-        cb_index_q <= write_data_q[7:0];
-      end
+      ctrl_q <= 2'b11;
+    end else if (register_write && write_is_ctrl) begin
+      ctrl_q <= write_data_q[1:0];
+    end
+  end
 
-      // Each word is written under its own decode. A part-select write at a
-      // variable offset comes back from Yosys as a select at a negative
-      // offset, which the two-state simulator reads wrongly.
-      for (int word = 0; word < 8; word++) begin
-        if (write_is_cb_data && write_word_q[2:0] == 3'(word)) begin
-          cb_data_q[32*word +: 32] <= write_data_q;
-        end
+  logic codebook_index_clk;
+
+  gre_clock_gate u_gate_codebook_index (
+    .clk         (clk),
+    .enable      ((register_write & write_is_cb_index) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (codebook_index_clk)
+  );
+
+  always_ff @(posedge codebook_index_clk) begin
+    if (!rst_n) begin
+      cb_index_q <= 8'd0;
+    end else begin
+      cb_index_q <= write_data_q[7:0];
+    end
+  end
+
+  // CODEBOOK DATA WORDS
+  for (genvar word = 0; word < 8; word++) begin : g_codebook_word
+    logic load;
+    logic codebook_word_clk;
+
+    assign load = register_write & write_is_cb_data & (write_word_q[2:0] == 3'(word));
+
+    gre_clock_gate u_gate_codebook_word (
+      .clk         (clk),
+      .enable      (load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (codebook_word_clk)
+    );
+
+    always_ff @(posedge codebook_word_clk) begin
+      if (!rst_n) begin
+        cb_data_q[32*word +: 32] <= '0;
+      end else begin
+        cb_data_q[32*word +: 32] <= write_data_q;
       end
-      for (int entry = 0; entry < 16; entry++) begin
-        if (write_is_sinr && write_word_q[3:0] == 4'(entry)) begin
-          sinr_q[16*entry +: 16] <= write_data_q[15:0];
-        end
+    end
+  end
+
+  // SINR ENTRIES
+  for (genvar entry = 0; entry < 16; entry++) begin : g_sinr_entry
+    logic load;
+    logic sinr_entry_clk;
+
+    assign load = register_write & write_is_sinr & (write_word_q[3:0] == 4'(entry));
+
+    gre_clock_gate u_gate_sinr_entry (
+      .clk         (clk),
+      .enable      (load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (sinr_entry_clk)
+    );
+
+    always_ff @(posedge sinr_entry_clk) begin
+      if (!rst_n) begin
+        sinr_q[16*entry +: 16] <= SINR_DEFAULT[16*entry +: 16];
+      end else begin
+        sinr_q[16*entry +: 16] <= write_data_q[15:0];
       end
     end
   end
@@ -285,16 +337,30 @@ module gre_csr #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_state_q == READ_IDLE) begin
-      read_word_q <= cfg_araddr[15:2];
-    end
+  logic read_address_clk;
+
+  gre_clock_gate u_gate_read_address (
+    .clk         (clk),
+    .enable      ((read_state_q == READ_IDLE) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_word_q <= cfg_araddr[15:2];
   end
 
-  always_ff @(posedge clk) begin
-    if (read_taken) begin
-      rdata_q <= read_value;
-    end
+  logic read_data_clk;
+
+  gre_clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (read_taken | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    rdata_q <= read_value;
   end
 
   always_ff @(posedge clk) begin
