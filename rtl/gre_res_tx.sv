@@ -58,6 +58,15 @@ module gre_res_tx #(
   assign error_ready = ~full_q;
 
   // BUFFER LOAD
+  logic reply_groups_clk;
+
+  gre_clock_gate u_gate_reply_groups (
+    .clk         (clk),
+    .enable      (rank_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reply_groups_clk)
+  );
+
   // Positions are mapped to UE indices here, while the set's list is still held.
   // They are below N, so each list is selected over its N entries only.
   for (genvar g = 0; g < 8; g++) begin : g_group
@@ -89,18 +98,25 @@ module gre_res_tx #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rank_load) begin
-        group_q[g] <= {ue_c, ue_b, ue_a, rank_triple[g], rank_index[10*g +: 10], rank_score[16*g +: 16]};
-      end
+    always_ff @(posedge reply_groups_clk) begin
+      group_q[g] <= {ue_c, ue_b, ue_a, rank_triple[g], rank_index[10*g +: 10], rank_score[16*g +: 16]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic reply_tag_clk;
+
+  gre_clock_gate u_gate_reply_tag (
+    .clk         (clk),
+    .enable      (rank_load | error_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reply_tag_clk)
+  );
+
+  always_ff @(posedge reply_tag_clk) begin
     if (rank_load) begin
       tag_q   <= set_tag;
       error_q <= 1'b0;
-    end else if (error_load) begin
+    end else begin
       tag_q   <= error_tag;
       error_q <= 1'b1;
     end
@@ -153,10 +169,17 @@ module gre_res_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && more) begin
-      out_data_q <= beat;
-    end
+  logic output_data_clk;
+
+  gre_clock_gate u_gate_output_data (
+    .clk         (clk),
+    .enable      ((advance & more) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_data_clk)
+  );
+
+  always_ff @(posedge output_data_clk) begin
+    out_data_q <= beat;
   end
 
   assign res_tvalid = out_valid_q & close_n;
