@@ -76,10 +76,17 @@ module gre_ranker (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take) begin
-        entry_q[k] <= arrive[k];
-      end
+    logic entry_clk;
+
+    gre_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (take | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[k] <= arrive[k];
     end
 
     // The last stage drops the group it loses.
