@@ -63,18 +63,35 @@ module gre_fetch #(
   logic [1:0]   ctrl_q;
   logic [255:0] sinr_table_q;
   logic         fetching_q;
+  logic         settings_take;
+  logic         settings_clk;
+
+  assign settings_take = settings_req & ~settings_ack_q & core_open & ~fetching_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settings_ack_q <= 1'b0;
-      ctrl_q         <= 2'b11;
-      sinr_table_q   <= SINR_DEFAULT;
-    end else if (settings_req && !settings_ack_q && core_open && !fetching_q) begin
+    end else if (settings_take) begin
       settings_ack_q <= 1'b1;
-      ctrl_q         <= settings_ctrl;
-      sinr_table_q   <= settings_sinr;
     end else if (!settings_req) begin
       settings_ack_q <= 1'b0;
+    end
+  end
+
+  gre_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (settings_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    if (!rst_n) begin
+      ctrl_q       <= 2'b11;
+      sinr_table_q <= SINR_DEFAULT;
+    end else begin
+      ctrl_q       <= settings_ctrl;
+      sinr_table_q <= settings_sinr;
     end
   end
 
@@ -100,13 +117,19 @@ module gre_fetch #(
   logic [7:0]     set_tag_q;
   logic [4:0]     set_n_q;
   logic [8*N-1:0] set_ue_q;
+  logic           set_command_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      set_tag_q <= cmd_tag;
-      set_n_q   <= cmd_count;
-      set_ue_q  <= cmd_ue_list;
-    end
+  gre_clock_gate u_gate_set_command (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (set_command_clk)
+  );
+
+  always_ff @(posedge set_command_clk) begin
+    set_tag_q <= cmd_tag;
+    set_n_q   <= cmd_count;
+    set_ue_q  <= cmd_ue_list;
   end
 
   assign set_tag     = set_tag_q;
@@ -187,13 +210,20 @@ module gre_fetch #(
   end
 
   // Entry fields: 7:0 i1, 9:8 i2, 11:10 rank, 15:12 cqi, 16 valid.
-  always_ff @(posedge clk) begin
-    if (stage1_q) begin
-      entry_valid_q <= rpt_read_data[16];
-      entry_cqi_q   <= rpt_read_data[15:12];
-      entry_i2_q    <= rpt_read_data[9:8];
-      entry_i1_q    <= rpt_read_data[7:0];
-    end
+  logic entry_clk;
+
+  gre_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (stage1_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_valid_q <= rpt_read_data[16];
+    entry_cqi_q   <= rpt_read_data[15:12];
+    entry_i2_q    <= rpt_read_data[9:8];
+    entry_i1_q    <= rpt_read_data[7:0];
   end
 
   assign cb_read_en   = stage2_q & entry_valid_q;
@@ -211,11 +241,21 @@ module gre_fetch #(
   assign mapped_sinr = entry_valid_q ? sinr_table_q[16*entry_cqi_q +: 16] : 16'd0;
 
   for (genvar k = 0; k < N; k++) begin : g_cand
-    always_ff @(posedge clk) begin
-      if (stage2_q && stage2_k_q == WW'(k)) begin
-        cand_sinr_q[16*k +: 16] <= mapped_sinr;
-        cand_i2_q[2*k +: 2]     <= entry_i2_q;
-      end
+    logic write_candidate;
+    logic candidate_clk;
+
+    assign write_candidate = stage2_q & (stage2_k_q == WW'(k));
+
+    gre_clock_gate u_gate_candidate (
+      .clk         (clk),
+      .enable      (write_candidate | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+      cand_sinr_q[16*k +: 16] <= mapped_sinr;
+      cand_i2_q[2*k +: 2]     <= entry_i2_q;
     end
   end
 
@@ -224,11 +264,18 @@ module gre_fetch #(
 
   // BEAM STAGING
   // A never-written entry gives an all-zero beam, so it correlates to zero.
-  always_ff @(posedge clk) begin
-    if (stage3_q) begin
-      beam_q       <= stage3_valid_q ? cb_read_data : 256'd0;
-      write_last_q <= 5'(stage3_k_q) == set_n_q - 5'd1;
-    end
+  logic beam_clk;
+
+  gre_clock_gate u_gate_beam (
+    .clk         (clk),
+    .enable      (stage3_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk) begin
+    beam_q       <= stage3_valid_q ? cb_read_data : 256'd0;
+    write_last_q <= 5'(stage3_k_q) == set_n_q - 5'd1;
   end
 
   assign rf_wr_en   = write_q;
