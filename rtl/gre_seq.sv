@@ -93,36 +93,55 @@ module gre_seq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid     <= 2'b00;
       lane_first     <= 1'b0;
       lane_last      <= 1'b0;
-      lane_delta     <= 4'd0;
       element_pair_q <= 3'd0;
-      pair_a_q[0]    <= 5'd0;
-      pair_c_q[0]    <= 5'd0;
-      pair_a_q[1]    <= 5'd0;
-      pair_c_q[1]    <= 5'd0;
     end else if (set_start) begin
-      lane_valid     <= 2'b11;
       lane_first     <= 1'b1;
       lane_last      <= 1'b0;
-      lane_delta     <= {i2_at(5'd2) - i2_at(5'd0), i2_at(5'd1) - i2_at(5'd0)};
       element_pair_q <= 3'd0;
-      pair_a_q[0]    <= 5'd0;
-      pair_c_q[0]    <= 5'd1;
-      pair_a_q[1]    <= 5'd0;
-      pair_c_q[1]    <= 5'd2;
     end else if (lane_valid[0]) begin
       element_pair_q <= element_pair_q + 3'd1;
       lane_first     <= (element_pair_q == 3'd7);
       lane_last      <= (element_pair_q == 3'd6);
-      if (element_pair_q == 3'd7) begin
-        for (int l = 0; l < 2; l++) begin
-          pair_c_q[l]   <= pair_next[l][9:5];
-          pair_a_q[l]   <= pair_next[l][4:0];
-          lane_valid[l] <= (pair_next[l][9:5] < set_n);
-          lane_delta[2*l +: 2] <= i2_at(pair_next[l][9:5]) - i2_at(pair_next[l][4:0]);
-        end
+    end
+  end
+
+  // LANE PAIRS
+  // The pair positions, valids and deltas move once per slot, after element pair 7.
+  logic slot_end;
+  logic lane_pairs_clk;
+
+  assign slot_end = lane_valid[0] & (element_pair_q == 3'd7);
+
+  gre_clock_gate u_gate_lane_pairs (
+    .clk         (clk),
+    .enable      (set_start | slot_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_pairs_clk)
+  );
+
+  always_ff @(posedge lane_pairs_clk) begin
+    if (!rst_n) begin
+      lane_valid  <= 2'b00;
+      lane_delta  <= 4'd0;
+      pair_a_q[0] <= 5'd0;
+      pair_c_q[0] <= 5'd0;
+      pair_a_q[1] <= 5'd0;
+      pair_c_q[1] <= 5'd0;
+    end else if (set_start) begin
+      lane_valid  <= 2'b11;
+      lane_delta  <= {i2_at(5'd2) - i2_at(5'd0), i2_at(5'd1) - i2_at(5'd0)};
+      pair_a_q[0] <= 5'd0;
+      pair_c_q[0] <= 5'd1;
+      pair_a_q[1] <= 5'd0;
+      pair_c_q[1] <= 5'd2;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        pair_c_q[l]          <= pair_next[l][9:5];
+        pair_a_q[l]          <= pair_next[l][4:0];
+        lane_valid[l]        <= (pair_next[l][9:5] < set_n);
+        lane_delta[2*l +: 2] <= i2_at(pair_next[l][9:5]) - i2_at(pair_next[l][4:0]);
       end
     end
   end
