@@ -51,17 +51,30 @@ module gre_rpt_table (
   assign active_table = active_q;
 
   // CLEAR AFTER RESET
+  logic clear_address_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clearing_q   <= 1'b1;
-      init_done_q  <= 1'b0;
+      clearing_q  <= 1'b1;
+      init_done_q <= 1'b0;
+    end else if (clearing_q && clear_addr_q == 8'd255) begin
+      clearing_q  <= 1'b0;
+      init_done_q <= 1'b1;
+    end
+  end
+
+  gre_clock_gate u_gate_clear_address (
+    .clk         (clk),
+    .enable      (clearing_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clear_address_clk)
+  );
+
+  always_ff @(posedge clear_address_clk) begin
+    if (!rst_n) begin
       clear_addr_q <= 8'd0;
-    end else if (clearing_q) begin
+    end else begin
       clear_addr_q <= clear_addr_q + 8'd1;
-      if (clear_addr_q == 8'd255) begin
-        clearing_q  <= 1'b0;
-        init_done_q <= 1'b1;
-      end
     end
   end
 
@@ -81,33 +94,65 @@ module gre_rpt_table (
   // COPY SWEEP
   // The sweep reads the new active table in cycles the fetch leaves free and writes each entry
   // to the same address of the new fill table two cycles later.
+  logic sweep_address_clk;
+  logic delayed_address_clk;
+  logic sweep_entry_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_q           <= 1'b0;
-      sweep_read_addr_q <= 8'd0;
-      sweep_read_q      <= 1'b0;
-      sweep_write_q     <= 1'b0;
+      sweep_q       <= 1'b0;
+      sweep_read_q  <= 1'b0;
+      sweep_write_q <= 1'b0;
     end else begin
       if (swap_fire) begin
-        sweep_q           <= 1'b1;
-        sweep_read_addr_q <= 8'd0;
-      end else if (sweep_read_fire) begin
-        sweep_read_addr_q <= sweep_read_addr_q + 8'd1;
-        if (sweep_read_addr_q == 8'd255) begin
-          sweep_q <= 1'b0;
-        end
+        sweep_q <= 1'b1;
+      end else if (sweep_read_fire && sweep_read_addr_q == 8'd255) begin
+        sweep_q <= 1'b0;
       end
       sweep_read_q  <= sweep_read_fire;
       sweep_write_q <= sweep_read_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    sweep_read_addr_d_q <= sweep_read_addr_q;
-    if (sweep_read_q) begin
-      sweep_write_addr_q <= sweep_read_addr_d_q;
-      sweep_data_q       <= active_rdata;
+  gre_clock_gate u_gate_sweep_address (
+    .clk         (clk),
+    .enable      (swap_fire | sweep_read_fire | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_address_clk)
+  );
+
+  always_ff @(posedge sweep_address_clk) begin
+    if (!rst_n || swap_fire) begin
+      sweep_read_addr_q <= 8'd0;
+    end else begin
+      sweep_read_addr_q <= sweep_read_addr_q + 8'd1;
     end
+  end
+
+  // The delayed copy is clocked while a sweep runs and in the cycle after its
+  // last read. The read address only moves in a cycle that sets sweep_q or
+  // sweep_read_q for the next one, so at other times the copy already equals it.
+  gre_clock_gate u_gate_delayed_address (
+    .clk         (clk),
+    .enable      (sweep_q | sweep_read_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_address_clk)
+  );
+
+  always_ff @(posedge delayed_address_clk) begin
+    sweep_read_addr_d_q <= sweep_read_addr_q;
+  end
+
+  gre_clock_gate u_gate_sweep_entry (
+    .clk         (clk),
+    .enable      (sweep_read_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_entry_clk)
+  );
+
+  always_ff @(posedge sweep_entry_clk) begin
+    sweep_write_addr_q <= sweep_read_addr_d_q;
+    sweep_data_q       <= active_rdata;
   end
 
   // SRAM PORTS
