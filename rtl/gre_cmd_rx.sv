@@ -94,20 +94,35 @@ module gre_cmd_rx #(
 
   // FIELDS
   // The fields load whenever the port is ready for their beat, whether valid or
-  // not, so cmd_valid drives only the few control flops.
-  always_ff @(posedge clk) begin
-    if (ready_q && beat_q == BEAT_FIRST) begin
-      tag_q   <= cmd_data[7:0];
-      count_q <= cmd_data[12:8];
-      ue_q[8*BEAT0_UES-1:0] <= cmd_data[16 +: 8*BEAT0_UES];
-    end
+  // not, so cmd_valid, which arrives late from the port, stays off the field
+  // flops and their clock gates.
+  logic first_beat_clk;
+
+  gre_clock_gate u_gate_first_beat (
+    .clk         (clk),
+    .enable      ((ready_q & (beat_q == BEAT_FIRST)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_beat_clk)
+  );
+
+  always_ff @(posedge first_beat_clk) begin
+    tag_q   <= cmd_data[7:0];
+    count_q <= cmd_data[12:8];
+    ue_q[8*BEAT0_UES-1:0] <= cmd_data[16 +: 8*BEAT0_UES];
   end
 
   if (N > 14) begin : g_beat1_ues
-    always_ff @(posedge clk) begin
-      if (ready_q && beat_q == BEAT_SECOND) begin
-        ue_q[8*N-1:112] <= cmd_data[8*(N-14)-1:0];
-      end
+    logic second_beat_clk;
+
+    gre_clock_gate u_gate_second_beat (
+      .clk         (clk),
+      .enable      ((ready_q & (beat_q == BEAT_SECOND)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (second_beat_clk)
+    );
+
+    always_ff @(posedge second_beat_clk) begin
+      ue_q[8*N-1:112] <= cmd_data[8*(N-14)-1:0];
     end
   end
 
