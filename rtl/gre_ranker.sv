@@ -99,7 +99,18 @@ module gre_ranker (
         end
       end
 
-      always_ff @(posedge clk) begin
+      // A pass register is read only behind its valid bit, so it loads only
+      // when that bit will be set.
+      logic pass_clk;
+
+      gre_clock_gate u_gate_pass (
+        .clk         (clk),
+        .enable      ((arrive_valid[k] & entry_valid_q[k]) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+      );
+
+      always_ff @(posedge pass_clk) begin
         pass_q[k] <= take ? entry_q[k] : arrive[k];
       end
     end
