@@ -85,9 +85,15 @@ module gre_ranker (
       .gated_clk   (entry_clk)
     );
 
+    // Each stage's registers stand in its own block, since the array would
+    // otherwise read as one memory written on eight clocks.
+    group_t entry;
+
     always_ff @(posedge entry_clk) begin
-      entry_q[k] <= arrive[k];
+      entry <= arrive[k];
     end
+
+    assign entry_q[k] = entry;
 
     // The last stage drops the group it loses.
     if (k < DEPTH - 1) begin : g_pass
@@ -110,9 +116,13 @@ module gre_ranker (
         .gated_clk   (pass_clk)
       );
 
+      group_t loser;
+
       always_ff @(posedge pass_clk) begin
-        pass_q[k] <= take ? entry_q[k] : arrive[k];
+        loser <= take ? entry_q[k] : arrive[k];
       end
+
+      assign pass_q[k] = loser;
     end
 
     assign rank_score[16*k +: 16] = entry_q[k].score;
