@@ -9,6 +9,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/breakdown.mk
+-include scripts/idle.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/gre.toml

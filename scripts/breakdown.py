@@ -167,9 +167,15 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--work", required=True)
+    # Another power table of the same layout, such as the idle run's, can be
+    # classified instead. --power-only then leaves out what does not depend on
+    # the activity (area, hold buffers) and the specification's SRAM figures.
+    parser.add_argument("--power", help="power table in place of the sign-off run's")
+    parser.add_argument("--title", default="Workload power by class (mW)")
+    parser.add_argument("--power-only", action="store_true")
     args = parser.parse_args()
 
-    power_path = os.path.join(args.signoff, "power", "instances.tsv")
+    power_path = args.power or os.path.join(args.signoff, "power", "instances.tsv")
     power = read_power_table(power_path)
     registers = read_power_table(os.path.join(args.work, "registers.tsv"), ["clock_internal_w"])
     insts, ports, nets = read_netlist(os.path.join(args.work, "netlist.tsv"))
@@ -360,13 +366,15 @@ def main():
                 parts = [parts[0] + switching, parts[1] + internal, parts[2] + leakage]
         rows.append(power_row(f"  2 x {master}", parts))
     spec_sram = sum(SPEC_SRAM_MW[master] * count for master, count in sram_masters.items()) * 1e-3
-    rows.append(["SRAMs, specification's assumption", "", "", "", mw(spec_sram)])
-    for master, value in SPEC_SRAM_MW.items():
-        rows.append([f"  2 x {master}", "", "", "", mw(2 * value * 1e-3)])
-    rows.append(["SoC figure: own cells and SRAMs as assumed", "", "", "", mw(sum(own) + spec_sram)])
-    out.append(table("Workload power by class (mW)", ["Class", "Switching", "Internal", "Leakage", "Total"], rows))
+    if not args.power_only:
+        rows.append(["SRAMs, specification's assumption", "", "", "", mw(spec_sram)])
+        for master, value in SPEC_SRAM_MW.items():
+            rows.append([f"  2 x {master}", "", "", "", mw(2 * value * 1e-3)])
+        rows.append(["SoC figure: own cells and SRAMs as assumed", "", "", "", mw(sum(own) + spec_sram)])
+    out.append(table(args.title, ["Class", "Switching", "Internal", "Leakage", "Total"], rows))
     out.append(f"Registers: {len(registers)}, of which {len(above)} read more internal power with the data side at rest, "
                f"{sum(above) * 1e9:.3f} nW in all.\n")
+    power_part = len(out)
 
     # AREA AND COUNT BY CLASS
     counts = collections.Counter()
@@ -415,6 +423,10 @@ def main():
                  mw(sum(sum(parts.values()) for parts in by_unit.values()))])
     out.append(table("Standard cells, area and power by unit (mW)",
                      ["Unit", "Cells", "Area (um2)", "Clock", "Registers", "Logic", "Hold", "Other", "Total"], rows))
+    if args.power_only:
+        print("\n".join(out[:power_part] + out[-1:]))
+        print("PASS breakdown")
+        return
 
     # HOLD BUFFERS BY STAGE
     holds = sorted(name for name in insts if kind[name] == "hold buffers")
