@@ -148,7 +148,7 @@ module gre_csr #(
 
   gre_clock_gate u_gate_write_request (
     .clk         (clk),
-    .enable      ((write_state_q == WRITE_IDLE) | ~rst_n),
+    .enable      (((write_state_q == WRITE_IDLE) & cfg_awvalid & cfg_wvalid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_request_clk)
   );
@@ -341,7 +341,7 @@ module gre_csr #(
 
   gre_clock_gate u_gate_read_address (
     .clk         (clk),
-    .enable      ((read_state_q == READ_IDLE) | ~rst_n),
+    .enable      (((read_state_q == READ_IDLE) & cfg_arvalid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_address_clk)
   );
