@@ -54,9 +54,12 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+# The outline was sized at the target utilization for the netlist of the
+# RTL freeze and stays as frozen. A later netlist may fill it less, never
+# more.
 set utilization [expr {$area / $width / $height}]
-result utilization [expr {abs($utilization - $target_utilization) <= 0.005}] \
-  "[format %.2f [expr {100 * $utilization}]]% of the core at the floorplan, target [format %.1f [expr {100 * $target_utilization}]]%"
+result utilization [expr {$utilization <= $target_utilization + 0.005}] \
+  "[format %.2f [expr {100 * $utilization}]]% of the frozen core at the floorplan, sized at [format %.1f [expr {100 * $target_utilization}]]%"
 set aspect [expr {$width / $height}]
 result aspect [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] \
   "core [format {%.3f x %.3f} $width $height] um, [format %.3f $aspect] to 1, target $target_aspect"
