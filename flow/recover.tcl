@@ -48,6 +48,7 @@ proc in_clock_network {inst} {
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set raised [dict create]
 foreach {from to} $recover_vt_steps {
   set candidates {}
   foreach inst [$block getInsts] {
@@ -72,6 +73,10 @@ foreach {from to} $recover_vt_steps {
     if {[worst_pin_slack $inst] < $recover_setup_margin} {
       $inst swapMaster $old
     } else {
+      set key [get_full_name [get_cells [$inst getName]]]
+      if {![dict exists $raised $key]} {
+        dict set raised $key [list $inst $old]
+      }
       incr swapped
     }
   }
@@ -88,6 +93,48 @@ report_cell_usage
 
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_wns
+
+# SETUP ON THE NEW ROUTES
+# The routes above differ from those that the swaps were judged on, and in
+# release 1.1 they took the worst slack 16 ps down, past the margin. Where
+# they leave a miss, the cells on the missing paths that this stage raised go
+# back to their first threshold voltage, path by path, which moves nothing
+# and keeps the routes. Repair by sizing follows only if that is not enough.
+set routed [worst_slacks]
+puts "after the new routes: $routed"
+set restored 0
+for {set round 0} {$round < 10 && [dict get [worst_slacks] setup] < $setup_margin} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[catch {get_full_name [get_cells -of_objects $pin]} key] || ![dict exists $raised $key]} {
+        continue
+      }
+      lassign [dict get $raised $key] inst master
+      $inst swapMaster $master
+      dict unset raised $key
+      incr count
+    }
+  }
+  incr restored $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "threshold voltage restored on missing paths: $restored cells, setup now [dict get [worst_slacks] setup]"
+
+if {[dict get [worst_slacks] setup] < $setup_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_wns
+}
 
 repair_antennas
 check_antennas
