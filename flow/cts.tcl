@@ -157,7 +157,10 @@ repair_design
 
 # INSERTION DELAY
 # Both clocks come from one PLL and are timed together: the faster tree gets
-# buffers at its root until the mean arrivals at the registers agree.
+# buffers at its root until the mean arrivals at the registers agree, with
+# clk_cfg at or just after clk_core. The wide buses cross from clk_cfg to
+# clk_core (settings, codebook words into the SRAMs) and few cross back, so an
+# early clk_cfg would cost a hold buffer on every bit.
 proc clock_latencies {clock} {
   set registers [all_registers -clock $clock -edge_triggered]
   set latencies {}
@@ -189,7 +192,7 @@ for {set round 0} {$round < 8} {incr round} {
   set cfg [latency_summary $cfg_clock]
   puts "round $round: $core_clock $core, $cfg_clock $cfg"
   set difference [expr {[dict get $core mean] - [dict get $cfg mean]}]
-  if {abs($difference) < $cts_balance_tolerance} {
+  if {$difference <= 0 && -$difference < $cts_balance_tolerance} {
     break
   }
   set early [expr {$difference > 0 ? $cfg_clock : $core_clock}]

@@ -99,7 +99,7 @@ set cts_skew_aim 52                      ;# the tree's own bound, with room for 
 set cts_latency_limit 350
 set cts_skew_limit 80
 set cts_balance_buffer BUFx4_ASAP7_75t_L
-set cts_balance_tolerance 15            ;# ps between the two mean arrivals
+set cts_balance_tolerance 25            ;# ps by which the mean of clk_cfg may follow that of clk_core
 
 # TIMING REPAIR
 set setup_margin 0
