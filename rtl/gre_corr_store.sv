@@ -49,24 +49,7 @@ module gre_corr_store #(
   end
 
   // ENTRIES
-  // Entries are written in order, two a cycle at an even pointer, so a
-  // block of eight takes all its writes while the pointer's upper bits name
-  // it. Each block has its own gate.
-  localparam int BLOCK    = 8;
-  localparam int BLOCKS   = (NUM_PAIRS + BLOCK - 1) / BLOCK;
-  localparam int BLOCK_W  = COUNT_W - $clog2(BLOCK);
-
   logic [12:0] entry_q [NUM_PAIRS];
-  logic        block_clk [BLOCKS];
-
-  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
-    gre_clock_gate u_gate_block (
-      .clk         (clk),
-      .enable      (((wr_valid0 | wr_valid1) & (pairs_stored[COUNT_W-1:$clog2(BLOCK)] == BLOCK_W'(b))) | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (block_clk[b])
-    );
-  end
 
   for (genvar i = 0; i < NUM_PAIRS; i++) begin : g_entry
     logic write;
@@ -77,15 +60,11 @@ module gre_corr_store #(
       assign write = wr_valid1 & (pairs_stored == COUNT_W'(i - 1));
     end
 
-    logic [12:0] entry;
-
-    always_ff @(posedge block_clk[i / BLOCK]) begin
+    always_ff @(posedge store_clk) begin
       if (write) begin
-        entry <= (i % 2 == 0) ? wr_corr0 : wr_corr1;
+        entry_q[i] <= (i % 2 == 0) ? wr_corr0 : wr_corr1;
       end
     end
-
-    assign entry_q[i] = entry;
   end
 
   // READ PORTS
