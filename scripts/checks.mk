@@ -217,3 +217,26 @@ worst-paths:
 	    > $(CHECKS_BUILD)/paths/func_$$corner.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/paths/func_$$corner.log; exit 1; }; \
 	  echo "full paths in $(CHECKS_BUILD)/paths/func_$$corner.tsv.rpt"; \
 	done
+
+# CLOCK GATES
+# Each gate's clock arrival, its lead over its flops' mean, the setup and hold
+# slack at ENA and SE, and the slew at GCLK, under the layout flow's SDC,
+# which times scan_en at the core clock, on the own extraction of the clock
+# check. A report, not a check: sign-off times every enable.
+.PHONY: clock-gates gate-duty
+clock-gates: $(call check_inputs,$(CHECK_ODB))
+	@test -f $(CLOCKS_BUILD)/final.spef || { echo "run make check-clocks first"; exit 1; }
+	@for corner in SS FF; do \
+	  CHECK_ODB=$(CLOCKS_BUILD)/final.odb CHECK_SPEF=$(CLOCKS_BUILD)/final.spef CHECK_SDC=$(FLOW_SDC) \
+	    CHECK_CORNER=$$corner GATES_REPORT=$(CHECKS_BUILD)/clock_gates_$$corner.tsv FLOW_HOME=$(FLOW_HOME) \
+	    CHECK_THREADS=$(THREADS) $(PNR) -no_init -no_splash -exit scripts/clock_gates.tcl \
+	    > $(CHECKS_BUILD)/clock_gates_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(lead|ENA|SE|GCLK|FAIL)' $(CHECKS_BUILD)/clock_gates_$$corner.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^DONE clock_gates $$corner" $(CHECKS_BUILD)/clock_gates_$$corner.log; then \
+	    echo "FAIL clock-gates $$corner: exit $$status, see $(CHECKS_BUILD)/clock_gates_$$corner.log"; exit 1; \
+	  fi; \
+	done
+
+# Enable duty of every RTL gate in a sign-off run's workload activity.
+gate-duty:
+	@$(PYTHON) scripts/gate_duty.py $(COMPARE_SIGNOFF)/activity/activity.tcl
