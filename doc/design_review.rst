@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements by readers who had no
 part in it. Each finding below gives the failing case, its severity, what we
 changed, and the test or run that covers it. Bench runs are named by their
 ``+test`` value. The first review's findings are R1 to R11, the second's
-S1 to S6.
+S1 to S6. The change of the clock plan for release 1.2 (plan, Clock gating)
+got a review of its own, T1 to T6.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,61 @@ S1 to S6.
      - The standard codebook has elements of norm 5525, and the lane scales
        by 9005 / 2^36, so one beam gives exactly 1.0, 0.5 and 0.
      - ``correlation`` and the model's self-test on the standard codebook.
+   * - T1
+     - The correlation store's 1,560 entry flops seemed clocked in every busy
+       cycle behind one idle gate, though each entry loads once a set.
+     - medium
+     - None. The store's gate opens only in cycles that write a pair (duty
+       0.068 on the workload). A gate per block of eight entries was tried
+       and raised the unit's clock power from 0.144 to 0.240 mW, because the
+       tree builder copied the fifteen gates 99 more times.
+     - ``make breakdown`` and ``make gate-duty`` on the eighth sign-off; the
+       clock-gating record.
+   * - T2
+     - A gate's clock leads its flops by more than one level's delay, and
+       nothing checked the edge at a gate's own output.
+     - medium
+     - The plan gives the lead by branch depth from the routed layout and
+       takes it out of every enable's budget. Sign-off times every enable pin
+       against the gate's own clock and checks every gate output's slew.
+     - ``make clock-gates`` on the final layout (lead 12 to 133 ps, GCLK
+       slew at most 49 ps at SS); sign-off ``slack``, ``electrical`` and
+       ``clocks``.
+   * - T3
+     - The change from shift to capture is untimed, since each sign-off mode
+       holds ``scan_en`` constant, so a late ``scan_en`` at a gate whose
+       clock comes early could clip a capture pulse.
+     - medium
+     - The layout flow's SDC times ``scan_en`` as a ``clk_core`` input with
+       half the period of input delay, ten times the shift rate, to every SE
+       pin of flops and gates, at SS and FF. No gate-level
+       shift-capture-shift simulation was written; it stays a gap.
+     - ``make clock-gates``: SE setup and hold at every gate and copy on the
+       final layout; ``check-scan-shift`` for shift alone.
+   * - T4
+     - Input ports now reach gate enables, while the interface notes said
+       every input is registered first.
+     - low
+     - The interface notes and the plan name the four ports
+       (``cfg_awvalid``, ``cfg_wvalid``, ``cfg_arvalid``, ``res_tready``).
+       ``cmd_valid`` stays off the command gates.
+     - Sign-off ``slack`` and ``constrained``, which time each input port to
+       every endpoint, enable pins included.
+   * - T5
+     - The ranker's entry gates take the 26-bit compare as enable, against
+       the plan's own rule, with a budget the plan no longer described.
+     - low
+     - The plan states the exception. The compare is the entry's load
+       condition either way.
+     - ``make clock-gates``: the entry gates have the least ENA setup slack
+       of any gate in the flow's view; sign-off ``slack``.
+   * - T6
+     - The settings gate, if opened by the request alone, could change the
+       table in the middle of a fetch.
+     - low
+     - The enable is the cycle that takes the request: request high, not yet
+       acknowledged, core open and no fetch running. It is timed in one core
+       cycle.
+     - ``random``: register writes between and during sets, every result
+       checked against the model; ``cfg_reset``; sign-off ``crossings`` and
+       ``slack``.

@@ -5,7 +5,10 @@ The block has four data interfaces, two clocks with their resets, and the scan
 port. The report stream, the command port and the result stream run on
 ``clk_core``. The AXI4-Lite control port runs on ``clk_cfg``. All outputs are
 driven from registers, or from a register and the reset-closing signal
-through one gate, and every input is registered before it is used.
+through one gate, and every input is registered before it is used. A few
+inputs also take part in a clock gate's enable (``cfg_awvalid``,
+``cfg_wvalid``, ``cfg_arvalid`` and ``res_tready``), which the port budgets
+allow for (plan, Clock gating).
 
 Ports
 -----

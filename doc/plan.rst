@@ -424,6 +424,112 @@ The sign-off modes are ``func`` (``scan_en`` = ``scan_mode`` = 0) and
 ``shift`` (both 1, both clocks at 100 MHz, reset synchronizers bypassed by
 ``scan_mode``).
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register group that holds its value in most cycles sits behind a clock
+gate. A group is a set of flops that load under one condition. Its gate is a
+``gre_clock_gate`` instance written in the RTL, with the group's load
+condition as enable and ``scan_en`` as test enable, and the flops behind it
+load on every edge that the gate passes. We write the gates in the RTL rather
+than let synthesis infer them for three reasons:
+
+- the gate count follows the data flow. Synthesis would give every distinct
+  enable a gate, the narrow ones too, and the tree builder then copies each
+  gate it finds. In the RTL, a group narrower than 8 bits stays on the free
+  clock, and per-entry arrays get one gate per entry.
+- the enable's timing is visible. A gate's clock arrives one or two tree
+  levels ahead of its flops' (up to about 60 ps at SS), so its enable has
+  less than the period. We take enables from flops through at most a few
+  gates, and leave a group free where the only exact enable is a deep
+  compare.
+- the test enable is on ``scan_en`` by construction, as for the register
+  file's word gates since the first release, and the equivalence check pairs
+  the same gates in RTL and netlist.
+
+During reset every enable is forced on (``| ~rst_n``), so the synchronous
+reset reaches gated flops. Registers without a reset value therefore load
+their data input during reset instead of holding. No output depends on them
+until they are written after reset, and the bench and the reset check show
+the ports unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated
+     - Gates
+     - Left on the free clock
+   * - ``u_csr`` (``clk_cfg``)
+     - 631
+     - 616
+     - 28
+     - AXI4-Lite state machines and ``CTRL``, each under 8 bits
+   * - ``u_fetch``
+     - 989
+     - 959
+     - 20
+     - handshake, read counter and stage valids, under 8 bits
+   * - ``u_res_tx``
+     - 488
+     - 480
+     - 3
+     - beat count and valids, under 8 bits
+   * - ``u_ranker``
+     - 608
+     - 585
+     - 15
+     - valid bits and the flush count, which shift in every cycle
+   * - ``u_cmd_rx``
+     - 146
+     - 141
+     - 2
+     - beat state and error flag, under 8 bits
+   * - ``u_seq``
+     - 112
+     - 26
+     - 1
+     - group issue registers, which load in about three of four busy cycles
+       behind a 7-bit compare, and counters that move every cycle
+   * - ``u_rpt_table``
+     - 71
+     - 64
+     - 4
+     - sweep and epoch state, under 8 bits
+
+The correlation store, the lanes and the evaluator keep the gates they had.
+The store's gate opens only in the cycles that write a pair (duty 0.068 on
+the workload). A gate for each block of eight store entries was tried: the
+blocks' clocks fell to about 0.005 of the cycles, but the tree builder copied
+the fifteen gates 99 more times, each copy clocked in every cycle, and the
+store's clock power rose from 0.144 to 0.240 mW (run records, clock gating).
+With the register file's 16 word gates, the RTL holds 93 gates. The tree
+builder may copy a gate, and every copy takes the same enable.
+
+A few enables deserve note:
+
+- Each ranker entry loads when the arriving group beats it, so its gate's
+  enable is the 26-bit compare itself, against the rule above. The compare is
+  the entry's load condition either way, and the entry gates keep the widest
+  setup margin of any enable we checked (run records, clock gating).
+- The settings gate in ``u_fetch`` opens for the one cycle that takes a
+  settings request: request high, not yet acknowledged, core open and no
+  fetch running. It takes the request from a ``clk_cfg`` flop, so that
+  synchronous crossing ends at a gate and is timed in one core cycle.
+- The write and read request registers of ``u_csr`` load in the idle cycle
+  that takes a request, so their gates see ``cfg_awvalid``, ``cfg_wvalid``
+  and ``cfg_arvalid``. The read-data gate sees ``cfg_arvalid`` and the result
+  beat's gate ``res_tready``, each through one or two gates.
+
+A gate's clock arrives ahead of its flops' by the depth of the branch below
+it. The routed layouts show 20 to 80 ps for a gate with one level of buffers
+or none, and up to 160 ps for a register-file word gate, whose branch spans
+the file. An enable therefore has the period less that lead, the gate's
+setup of 40 to 55 ps at SS and the uncertainty. Sign-off times every enable
+pin against the gate's own clock, and the slew at every gate output falls
+under its electrical checks.
+
 Resets
 ~~~~~~
 
@@ -461,8 +567,13 @@ chains: chains 0 to 14 hold ``clk_core`` flops and chain 15 holds ``clk_cfg``
 flops, so no chain mixes clocks. The layout flow swaps in the scan flops after
 the floorplan and stitches the chains by location after the first global
 placement. Every clock gate is a ``gre_clock_gate`` with its test enable on
-``scan_en``. The register file has one gate per word. The lanes, the
-correlation store and the evaluator are gated when idle.
+``scan_en`` (Clock gating above). In shift, ``scan_en`` holds every gate open,
+so every flop shifts on every edge. In capture, ``scan_en`` is low and each
+gate follows its functional enable, which comes from scan-loaded flops, the
+logic reset (the reset pins themselves in scan mode) and the input ports. The
+ASAP7 gate samples ``ENA`` or ``SE`` while its clock is low, so when
+``scan_en`` falls between the last shift edge and the capture edge, the
+capture edge sees the functional enable.
 
 Once the clock tree is built, the chains are stitched again by clock group.
 A hop between flops of two clock-gate copies sees the skew between the
