@@ -138,8 +138,30 @@ proc stitch_chain {index head_net chain scan_enable} {
     [$inst findITerm SE] connect $scan_enable
     set previous [output_net $inst QN]
   }
+  # The last flop drives the scan output through a buffer beside it, so that
+  # no flop's output net runs to the edge. A register-file flop at the end
+  # of a chain would otherwise carry that wire on its one-cycle read path.
+  global hold_buffer
   set last [lindex $chain end]
-  drive_scan_output "scan_out\[$index\]" $previous [$last getLocation]
+  set block [ord::get_db_block]
+  set old [$block findInst "scan_out_tap_$index"]
+  if {$old ne "NULL"} {
+    set old_net [[$old findITerm Y] getNet]
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $old
+    if {$old_net ne "NULL"} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] "scan_out_tap_$index"]
+  set tap_net [odb::dbNet_create $block "scan_out_tap_$index"]
+  [$tap findITerm A] connect $previous
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation {*}[$last getLocation]
+  $tap setPlacementStatus PLACED
+  drive_scan_output "scan_out\[$index\]" $tap_net [$last getLocation]
 }
 
 # The scan-shift check reads the chain lengths from this report.
