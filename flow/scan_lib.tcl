@@ -156,7 +156,7 @@ proc stitch_chain {index head_net chain scan_enable} {
     }
   }
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] "scan_out_tap_$index"]
-  set tap_net [odb::dbNet_create $block "scan_out_tap_$index"]
+  set tap_net [odb::dbNet_create $block "scan_out_feed_$index"]
   [$tap findITerm A] connect $previous
   [$tap findITerm Y] connect $tap_net
   $tap setLocation {*}[$last getLocation]
