@@ -132,7 +132,7 @@ def classify(name, info):
         return "registers"
     if name.startswith("hold"):
         return "hold buffers"
-    if re.match(r"(input|output)\d+$", name):
+    if re.match(r"(input|output)\d+$", name) or re.match(r"scan_out_tap_\d+$", name):
         return "port buffers"
     if name.startswith(REPAIR_PREFIXES):
         return "other repair buffers"
