@@ -198,3 +198,30 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 42,568 placed cells
+   * - `Baseline 1.1 <baseline_1.1.rst>`_, power by class and unit, idle power
+     - b230d26 runs, 5768f8a
+     - breakdown and idle simulation of the release 1.1 layout
+     - +20.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     -
+     -
+     - 42,568 placed cells, 7.768 mW own cells, 4.289 mW at rest
+   * - `Clock gating <clock_gating_1.2.rst>`_, seven layout runs, two sign-off runs that failed only the record, one that stopped
+     - 4703ffa to cd729ba
+     - GDS, and whole sign-off for g2 and g4
+     - +20.2 to +27.2 (sign-off)
+     - 0
+     - +4.8 to +7.2 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 39,322 to 39,705 placed cells; 5.5 to 5.9 mW own cells
+   * - `Eighth sign-off <signoff_8.rst>`_
+     - cd729ba
+     - whole sign-off
+     - +20.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 39,705 placed cells, 7,039 cells, 5.516 mW own cells
