@@ -161,9 +161,9 @@ got a review of its own, T1 to T6.
      - The plan gives the lead by branch depth from the routed layout and
        takes it out of every enable's budget. Sign-off times every enable pin
        against the gate's own clock and checks every gate output's slew.
-     - ``make clock-gates`` on the final layout (lead 12 to 133 ps, GCLK
-       slew at most 49 ps at SS); sign-off ``slack``, ``electrical`` and
-       ``clocks``.
+     - ``make clock-gates`` on the eighth sign-off's layout (lead 21 to
+       165 ps and GCLK slew at most 49 ps at SS); sign-off ``slack``,
+       ``electrical`` and ``clocks``.
    * - T3
      - The change from shift to capture is untimed, since each sign-off mode
        holds ``scan_en`` constant, so a late ``scan_en`` at a gate whose

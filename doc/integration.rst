@@ -4,9 +4,9 @@ Integration notes
 These notes are for the SoC integration of the two ``gre`` instances, one for
 each carrier. The ports, registers and transfer rules are in the interface
 notes. The hand-off views are built by ``make views`` (see the README).
-The figures below come from the seventh sign-off, ``signoff run --record``
-on commit da92c8e, which gave SIGNOFF PASS (28 checks passed, none failed),
-and release 1.1 rebuilt that layout.
+The figures below come from the eighth sign-off, ``signoff run --record``
+on the layout of commit cd729ba, which gave SIGNOFF PASS (28 checks passed,
+none failed), and release 1.2 rebuilt that layout.
 
 Outline and pins
 ----------------
@@ -27,8 +27,8 @@ Outline and pins
      - M1 to M7, blocked over the whole block in the LEF abstract. M8 and M9
        are free
    * - Contents
-     - 42,568 placed standard cells (fill, decap and tap cells aside) and
-       four SRAMs, seventh sign-off (commit da92c8e)
+     - 39,705 placed standard cells (fill, decap and tap cells aside) and
+       four SRAMs, eighth sign-off (commit cd729ba)
 
 The report stream is on the west edge, north of the macro band. The command
 and result ports are on the east edge. The AXI4-Lite, clock, reset and scan
@@ -92,23 +92,31 @@ with an M7 strap of the same net (96 points a net). The feed points are in the
 sign-off configuration, generated from the routed layout by
 ``scripts/power_sources.py``. A coarser SoC grid raises the block's drop, and
 the block's 2 percent static limit at SS (12.6 mV) is its own share: the
-SoC's grid drop comes on top. The seventh sign-off (commit da92c8e) gave
-6.7 mV (1.07 percent) on VDD and 6.4 mV (1.02 percent) on VSS, an estimate
-because the SRAM views are typical only.
+SoC's grid drop comes on top. The eighth sign-off (commit cd729ba) gave
+6.7 mV (1.06 percent) on the worst rail, an estimate because the SRAM views
+are typical only.
 
 The macros are assumed to draw 4 mW each (fakeram_256x128) and 1.5 mW each
 (fakeram7_256x32) at SS.
 
-On the sustained workload (n = 12) the block draws 18.8 mW at SS: 7.8 mW in
+On the sustained workload (n = 12) the block draws 16.5 mW at SS: 5.5 mW in
 its own standard cells and 11.0 mW in the SRAMs on the assumption above
-(seventh sign-off, commit da92c8e, split by ``make breakdown``). This is the
-figure for the SoC's power budget. Of the 7.8 mW, 5.3 mW is the clock
-network, 3.3 mW of it at the flops' clock pins, and 0.16 mW is leakage. The
-SRAMs' own typical-only Liberty views give 11.6 mW instead of 11.0 mW at
-the workload's activity, so the block comes to 19.4 mW on that basis. The
-sign-off command's power figure (30.4 mW) adds both SRAM figures and counts
-the SRAMs twice. Glitch power is left out, because the activity comes from
-a simulation without cell delays.
+(eighth sign-off, commit cd729ba, split by ``make breakdown``). This is the
+figure for the SoC's power budget. Of the 5.5 mW, 2.7 mW is the clock
+network, 1.2 mW of it at the flops' clock pins and 0.3 mW in the clock gates
+and their copies, and 0.18 mW is leakage. The SRAMs' own typical-only
+Liberty views give 11.5 mW instead of 11.0 mW at the workload's activity,
+so the block comes to 17.0 mW on that basis. The sign-off command's power
+figure (28.0 mW) adds both SRAM figures and counts the SRAMs twice. Glitch
+power is left out, because the activity comes from a simulation without
+cell delays.
+
+At rest, with both clocks running, the resets done and no traffic on any
+port, the block's own cells draw 1.494 mW at SS (``make idle-power``,
+from a simulation of the routed netlist). Every clock gate is then closed,
+and the rest is the ungated flops' clock pins, the trees above the gates and
+leakage. The SRAMs' views charge their clock power whether or not they are
+enabled, so their idle figure is left out.
 
 Clocks and port budgets
 -----------------------
@@ -117,9 +125,10 @@ Both clocks enter on the south edge. ``clk_cfg`` must come from the same PLL
 as ``clk_core`` with aligned rising edges. The two clocks are timed as
 synchronous and there are no synchronizers between them.
 
-Both trees are built to the same insertion delay, inside the specification's
-350 ps and 80 ps of skew in every mode and corner. The seventh sign-off
-(commit da92c8e) measured the same in both modes:
+Both trees are built to about the same insertion delay, inside the
+specification's 350 ps and 80 ps of skew in every mode and corner, with
+``clk_cfg`` at or up to 25 ps after ``clk_core``. The eighth sign-off
+(commit cd729ba) measured the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -131,22 +140,22 @@ Both trees are built to the same insertion delay, inside the specification's
        extraction)
    * - SS
      - ``clk_core``
-     - 223.7 ps
-     - 207.8 / 240.4 / 266.1 / 58.3 ps
+     - 231.7 ps
+     - 229.2 / 249.9 / 278.0 / 48.9 ps
    * - SS
      - ``clk_cfg``
-     - 228.0 ps
-     - 237.6 / 242.9 / 246.0 / 8.4 ps
+     - 232.6 ps
+     - 246.2 / 250.3 / 254.3 / 8.0 ps
    * - FF
      - ``clk_core``
-     - 134.0 ps
-     - 120.7 / 142.8 / 164.6 / 44.0 ps
+     - 137.5 ps
+     - 133.2 / 147.3 / 176.7 / 43.5 ps
    * - FF
      - ``clk_cfg``
-     - 137.4 ps
-     - 141.3 / 145.5 / 148.1 / 6.8 ps
+     - 140.5 ps
+     - 145.2 / 150.6 / 155.1 / 9.9 ps
 
-Sign-off read 53.5 ps of clock skew and 33.9 ps of clock slew at the
+Sign-off read 48.2 ps of clock skew and 30.1 ps of clock slew at the
 registers at TT. The clock of every port register arrives within 14.7 ps of
 its clock's mean (``clk_core`` at SS is the worst).
 
@@ -229,7 +238,7 @@ Test
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode``
 high. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. No chain mixes
 clocks. The chains are cut in strips and ordered by clock group (the plan,
-Test), and those of the seventh sign-off (commit da92c8e) are:
+Test), and those of the eighth sign-off (commit cd729ba) are:
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +247,11 @@ Test), and those of the seventh sign-off (commit da92c8e) are:
      - Clock
      - Flops a chain
      - Data at ``scan_out``
-   * - 0, 1, 3, 5, 7, 11, 13
+   * - 0, 2, 4, 7, 10, 12, 14
      - ``clk_core``
      - 631
      - inverted
-   * - 2, 4, 6, 8, 9, 10, 12, 14
+   * - 1, 3, 5, 6, 8, 9, 11, 13
      - ``clk_core``
      - 632
      - as shifted in
@@ -255,6 +264,18 @@ The scan flops have an inverting output, so a chain can invert the shifted
 data. The pattern generator must take this from the netlist, since the
 polarity can change with every layout run.
 
+Every clock gate is the kit's ICGx cell with its test enable (SE) on
+``scan_en``. While ``scan_en`` is high every gate is open, so every flop
+shifts on every edge. In a capture cycle, with ``scan_en`` low, each gate
+follows its functional enable, so a capture pattern must load the enable's
+source flops like any other state. The gate latches its enables while its
+clock is low: ``scan_en`` must settle before the capture edge, with the
+setup of a scan flop's SE pin or more. The layout flow times ``scan_en`` to
+every SE pin as a ``clk_core`` input with half the core period of input
+delay, so at 100 MHz there is ample room. The RTL holds 93 gates, and the
+tree builder copied them to 345 in the netlist of the eighth sign-off;
+every copy takes its original's enable.
+
 Hand-off views
 --------------
 
@@ -263,10 +284,9 @@ Hand-off views
 - the GDS, with the pin shapes labelled;
 - the LEF abstract, which states ``SYMMETRY Y``;
 - the final netlist, without filler, decap and tap cells. The clock-tree
-  builder copied eight of the register file's word clock gates three times
-  each, so the netlist holds more clock gates than the RTL (44 against 20 in
-  the seventh sign-off). Sign-off's equivalence check proved it equal to the
-  synthesized netlist;
+  builder copies clock gates, so the netlist holds more of them than the RTL
+  (345 against 93 in the eighth sign-off). Sign-off's equivalence check
+  proved it equal to the synthesized netlist;
 - a Liberty model for each mode and corner (``gre_func_ss.lib``,
   ``gre_func_ff.lib``, ``gre_shift_ss.lib`` and ``gre_shift_ff.lib``, with
   library names to match). Each is written in a timing session of its own
@@ -294,7 +314,7 @@ arrival at a reference register, which is the register nearest the mean
 arrival of that clock's registers. The ``-max`` delays take its late arrival
 and the ``-min`` delays its early arrival. Input delays add the arrival and
 output delays subtract it. The header of each SDC lists the reference for
-each clock. For the seventh sign-off (commit da92c8e) they are the same in
+each clock. For the eighth sign-off (commit cd729ba) they are the same in
 both modes:
 
 .. list-table::
@@ -308,32 +328,32 @@ both modes:
      - Reference register
    * - SS
      - ``clk_core``
-     - 233.06 ps
-     - 214.19 ps
-     - 251.93 ps
-     - ``u_group_eval/tag_q[5][1]$_DFF_P_``
+     - 231.72 ps
+     - 213.04 ps
+     - 250.40 ps
+     - ``u_corr_store/entry_q[89][10]$_DFFE_PP_``
    * - SS
      - ``clk_cfg``
-     - 227.63 ps
-     - 211.69 ps
-     - 243.58 ps
-     - ``u_csr/cb_data_q[17]$_DFFE_PP_``
+     - 232.61 ps
+     - 214.89 ps
+     - 250.30 ps
+     - ``u_csr/cb_data_q[35]$_DFF_P_``
    * - FF
      - ``clk_core``
-     - 138.55 ps
-     - 127.78 ps
-     - 149.32 ps
-     - ``u_lane0/scale_low_q[36]$_DFF_P_``
+     - 137.49 ps
+     - 127.83 ps
+     - 147.15 ps
+     - ``u_seq/corr_addr_ac[3]$_DFFE_PP_``
    * - FF
      - ``clk_cfg``
-     - 136.73 ps
-     - 127.60 ps
-     - 145.92 ps
-     - ``u_csr/sinr_q[146]$_DFFE_PP_``
+     - 140.51 ps
+     - 130.16 ps
+     - 150.87 ps
+     - ``u_csr/sinr_q[148]$_DFF_P_``
 
-At SS, for example, the report stream's inputs get ``-max`` 692.33 ps
-(450 + 242.33) and ``-min`` 205.03 ps, and ``rpt_tready`` gets ``-max``
-207.67 ps (450 - 242.33) and ``-min`` -205.03 ps.
+At SS, for example, the report stream's inputs get ``-max`` 700.40 ps
+(450 + 250.40) and ``-min`` 213.04 ps, and ``rpt_tready`` gets ``-max``
+199.60 ps (450 - 250.40) and ``-min`` -213.04 ps.
 
 The SoC applies the same budgets to each of the two instances. Because the
 budgets count from the mean arrival, the SoC's own launching and capturing
@@ -395,7 +415,7 @@ What the views do not model
 - The SRAM views are typical only, so SRAM timing, power and IR drop are
   estimates.
 - DRC was sampled by the sign-off command, on 47 of the die's 234 windows
-  in the seventh sign-off.
+  in the eighth sign-off.
 - There is no device-level LVS, because ASAP7 has no LVS deck. The metal and
   vias were traced to the cell pins. The SRAMs are black boxes to DRC and LVS.
 - The kit has no antenna rules, so antennas were not checked.

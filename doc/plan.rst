@@ -523,9 +523,10 @@ A few enables deserve note:
   beat's gate ``res_tready``, each through one or two gates.
 
 A gate's clock arrives ahead of its flops' by the depth of the branch below
-it. The routed layouts show 20 to 80 ps for a gate with one level of buffers
-or none, and up to 160 ps for a register-file word gate, whose branch spans
-the file. An enable therefore has the period less that lead, the gate's
+it. The routed layout shows 20 to 80 ps for a gate with one level of
+buffers or none, about 130 ps for a register-file word gate, whose branch
+spans the file, and 165 ps for the correlation store's gate with its 1,567
+flops (eighth sign-off, ``make clock-gates``). An enable therefore has the period less that lead, the gate's
 setup of 40 to 55 ps at SS and the uncertainty. Sign-off times every enable
 pin against the gate's own clock, and the slew at every gate output falls
 under its electrical checks.
@@ -615,6 +616,11 @@ clock trees. At 46 percent starting utilization and 1.4 : 1 the core is
 170.856 x 122.040 um and the die 175.176 x 126.360 um. After the freeze an
 RTL change needs a reason from a report, a review finding or a failing test.
 
+Release 1.2 changed the RTL for one reason, clock gating throughout (Clock
+gating above), and froze it again at commit 9ab4f64. It synthesizes to
+35,140 cells with the same 10,117 flops. The outline stays as frozen, so the
+core now starts at 44.6 percent.
+
 Floorplan
 ---------
 
@@ -660,8 +666,11 @@ scan pins on the south edge, with the clocks in the middle. Stacking a macro
 column on another is not possible: 84 + 42 um leaves no room for halos and
 would cover the west edge that the 67 report pins need.
 
-Both clock trees are built to the same insertion delay from LVT buffers,
-with clock wires on M5 and above. The plan aims at 250 to 300 ps with skew
+Both clock trees are built to about the same insertion delay from LVT
+buffers, with clock wires on M5 and above. ``clk_cfg`` is balanced to arrive
+with ``clk_core`` or up to 25 ps after it, because the wide buses cross from
+``clk_cfg`` to ``clk_core`` (the settings copy, the codebook words into the
+SRAMs) and an early ``clk_cfg`` costs a hold buffer on every bit. The plan aims at 250 to 300 ps with skew
 under 60 ps. A leaf buffer drives at most 16 flops, and a leaf that also
 clocks an SRAM is the strongest buffer of the tree, because the SRAM clock pin
 loads it as much as fifty flops do.
@@ -684,10 +693,12 @@ After the tree, every buffer whose slowest edge at a leaf buffer exceeds
 60 ps at SS gets a twin on the same input, beside it, and the two share the
 leaf buffers by halves across the longer side of their spread. No level is
 added, so the branch keeps its insertion delay. On one placement this took
-the latest flops from 289 to 271 ps at SS (run records, recovery). On the
-seventh sign-off's layout ``clk_core`` has 58 ps of skew at SS and 44 ps at
-FF by the project's own check (54 ps by sign-off), with a mean arrival of
-224 ps at SS.
+the latest flops from 289 to 271 ps at SS (run records, recovery). With the
+gates of release 1.2 the builder alone met the 60 ps aim on one placement
+and missed it on the next, where it left a word gate 50 um from its only
+buffer, so the twins stay (run records, clock gating). On the eighth
+sign-off's layout ``clk_core`` has 48.9 ps of skew at SS and 43.5 ps at FF
+by the project's own check, with a mean arrival of 249.9 ps at SS.
 
 The power grid uses M1 and M2 rails and M5, M6 and M7 straps. The block's supply pins are its M7 straps,
 because signals use M1 to M7 and the SoC grid owns M8 and M9. The IR-drop
