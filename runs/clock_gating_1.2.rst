@@ -201,6 +201,34 @@ tree now balances clk_cfg to arrive with clk_core or up to 25 ps after it
 fields in ``u_cmd_rx`` (147 buffers in g2) load straight from the port and
 keep their buffers.
 
+The final layout's hold buffers by the path they serve (``make breakdown``
+on the eighth sign-off):
+
+========================================  =======  =========================
+Path                                      Buffers  Stage (tree / route / rest)
+========================================  =======  =========================
+functional, SRAM pin                      324      304 / 15 / 5
+functional, register D                    209      163 / 31 / 15
+scan hop, across different gates          60       48 / 12 / 0
+functional, through logic to register D   21       20 / 1 / 0
+scan hop from logic                       14       6 / 7 / 1
+scan hop, same gate copy, other leaf      13       5 / 7 / 1
+functional, through logic to SRAM pin     11       8 / 3 / 0
+functional, through logic to register SI  6        6 / 0 / 0
+input port to data pin                    6        3 / 3 / 0
+scan hop, gated and ungated               6        5 / 1 / 0
+scan hop, same leaf net                   3        3 / 0 / 0
+scan hop, across copies of one gate       2        2 / 0 / 0
+scan hop, both ungated, other leaf        1        1 / 0 / 0
+scan input port                           1        0 / 1 / 0
+all hold buffers                          677      574 / 81 / 22
+========================================  =======  =========================
+
+The SRAM pins' 324 serve the 50 ps hold of the typical-only views. Of the
+209 on register D pins, the command fields take most: they now load straight
+from ``cmd_data``, whose hold budget of 0 ps counts from the mean clock
+arrival, while their gate's branch comes later than the mean.
+
 The tree and its twins
 ~~~~~~~~~~~~~~~~~~~~~~
 
