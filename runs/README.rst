@@ -225,3 +225,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 39,705 placed cells, 7,039 cells, 5.516 mW own cells
+   * - `Release 1.2 <release_1.2.rst>`_, make signoff and the release run
+     - 959b214
+     - whole sign-off, release bars, views read back
+     - +20.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 39,705 placed cells

@@ -21,17 +21,17 @@ is open (``make gate-duty`` on the eighth sign-off's activity). The duty
 counts the cycles in which a group loads, since every enable is a
 synchronous load condition.
 
-==============  =====  ============  ==========================================
-Unit            Gates  Mean duty     Busiest gate (duty)
-==============  =====  ============  ==========================================
-``u_fetch``     20     0.005         ``u_gate_beam`` (0.025)
-``u_csr``       28     0.004         ``u_gate_write_request`` (0.026)
-``u_ranker``    15     0.284         pass gate of stage 0 (0.555)
-``u_res_tx``    3      0.008         ``u_gate_output_data`` (0.017)
-``u_cmd_rx``    2      0.127         ``u_gate_first_beat`` (0.250)
-``u_seq``       1      0.068         ``u_gate_lane_pairs`` (0.068)
-``u_rpt_table`` 4      0.018         ``u_gate_delayed_address`` (0.019)
-==============  =====  ============  ==========================================
+================  =====  =========  ==========================================
+Unit              Gates  Mean duty  Busiest gate (duty)
+================  =====  =========  ==========================================
+``u_fetch``       20     0.005      ``u_gate_beam`` (0.025)
+``u_csr``         28     0.004      ``u_gate_write_request`` (0.026)
+``u_ranker``      15     0.284      pass gate of stage 0 (0.555)
+``u_res_tx``      3      0.008      ``u_gate_output_data`` (0.017)
+``u_cmd_rx``      2      0.127      ``u_gate_first_beat`` (0.250)
+``u_seq``         1      0.068      ``u_gate_lane_pairs`` (0.068)
+``u_rpt_table``   4      0.018      ``u_gate_delayed_address`` (0.019)
+================  =====  =========  ==========================================
 
 Groups left on the free clock, by unit: ``u_csr`` the two AXI4-Lite state
 machines and ``CTRL`` (15 flops, each group under 8 bits); ``u_fetch`` the
