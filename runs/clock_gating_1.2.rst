@@ -275,6 +275,25 @@ word groups crosses more of it.
 Not done
 --------
 
+- The equivalence check of the routed netlist directly against the RTL did
+  not decide. Three runs on the eighth sign-off's netlist (``make eqcheck
+  EQ_NETLIST=build/flow/final.v``, then the same job with copies of clock
+  gates allowed, then with both resets named and held 16 cycles) each ended
+  with no answer (exit 2) after 10 to 39 minutes:
+
+  .. code-block:: text
+
+     diagnosis: 345 points rest on registers without partner and were not compared in full
+     diagnosis: 777 registers have no partner
+     Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its
+     share at 2345 s; no-proof no relation between the registers was found
+
+  The 345 points match the gates and copies of the routed netlist. The
+  routed netlist is proved equal to the synthesized one by sign-off's
+  equivalence check (all 10,117 registers, every output and macro input),
+  and CI's check proves the placed netlist equal to the RTL; a direct proof
+  of the routed netlist against the RTL is still missing.
+
 - No gate-level simulation of a shift, a capture and a shift again checks
   what each gated flop captures; the change from shift to capture is timed
   in the flow only (review T3).
