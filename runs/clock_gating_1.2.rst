@@ -289,10 +289,13 @@ Not done
      share at 2345 s; no-proof no relation between the registers was found
 
   The 345 points match the gates and copies of the routed netlist. The
-  routed netlist is proved equal to the synthesized one by sign-off's
-  equivalence check (all 10,117 registers, every output and macro input),
-  and CI's check proves the placed netlist equal to the RTL; a direct proof
-  of the routed netlist against the RTL is still missing.
+  sign-off command's RTL check matches the same routed netlist with the RTL
+  by proof for all but 258 of 30,824 compare points (bits of the
+  evaluator's products), which pass 64 random runs of 20,000 cycles, and
+  its equivalence check proves the routed netlist equal to the synthesized
+  one in full (all 10,117 registers, every output and macro input). CI's
+  check proves the placed netlist equal to the RTL. A complete proof of the
+  routed netlist against the RTL is still missing.
 
 - No gate-level simulation of a shift, a capture and a shift again checks
   what each gated flop captures; the change from shift to capture is timed
