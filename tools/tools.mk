@@ -33,7 +33,7 @@ SS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/as
 # rewritten only on a change.
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/gre_func.sdc
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/gre_common.sdc
 
 synth: $(SYNTH_DIR)/$(TOP)_synth.v
 
@@ -49,7 +49,7 @@ $(SYNTH_DIR)/$(TOP)_synth.v: $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/report.txt
 
 # Slow-corner paths of the synthesized netlist under the sign-off constraints, with ideal clocks and no wires.
-TIMING_SDC ?= constraints/gre_func.sdc
+TIMING_SDC ?= $(SYNTH_SDC)
 synth-timing: $(SYNTH_DIR)/$(TOP)_synth.v
 	TIMING_LEFS="$(SS_LEFS)" TIMING_LIBS="$(SS_LIBS) $(MACRO_LIBS)" TIMING_NETLIST=$< TIMING_TOP=$(TOP) \
 	  TIMING_SDC=$(TIMING_SDC) TIMING_OUT=$(SYNTH_DIR)/timing \
@@ -62,8 +62,8 @@ synth-timing: $(SYNTH_DIR)/$(TOP)_synth.v
 # Scan outputs leave the reference and a copy of the netlist, and scan_en is held at 0. The netlist must
 # agree with every value of an x in the reference. EQ_GOLDEN_X=dont_care lets any value pass there instead,
 # which ref.findings justifies only where it names an x that the RTL writes or reads past an end.
-EQ_NETLIST ?= build/flow/place_gp.v
-EQ_DIR ?= build/eq
+EQ_NETLIST ?= $(FLOW_BUILD)/place_gp.v
+EQ_DIR ?= build/eq$(grade_tag)
 EQ_BUDGET ?= 3600
 EQ_GOLDEN_X ?= free
 
