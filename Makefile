@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+include flow/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 -include tb/bench.mk
@@ -10,14 +11,15 @@ include flow/flow.mk
 -include scripts/views.mk
 -include scripts/breakdown.mk
 -include scripts/idle.mk
+-include scripts/scan_capture.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/gre.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help test ci ci-signoff ci-early signoff signoff-run own-checks clean
 
 help:
+	@echo "GRADE=1g2       any target below for the 1.2 GHz grade (default GRADE=1g0, 1.0 GHz)"
 	@echo "make test       CI: sign-off of lock, design, bench, coverage and mutants, flow to global placement, equivalence, early checks"
 	@echo "make bench      every bench run in the simulator and in Verilator"
 	@echo "make synth      synthesis of gre"
@@ -32,10 +34,10 @@ test: ci
 ci: ci-signoff flow-ci flow-check-fails equivalence ci-early
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci$(grade_tag)
 
 ci-early: $(FLOW_BUILD)/place_gp.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early$(grade_tag)
 
 # SIGN-OFF
 signoff: flow views own-checks signoff-run views-check
@@ -65,7 +67,7 @@ pin-table-fails: $(FLOW_BUILD)/final.odb
 	@grep 'cmd_ready .* is on 0 die edges' $(CHECKS_BUILD)/pin_table/error.log
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gre
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 clean:
 	rm -rf build/*

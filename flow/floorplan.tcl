@@ -220,36 +220,41 @@ foreach {pattern half} $lane_patterns {
 }
 
 # PINS
-# Clock pins straddle the middle of the south edge; the other groups keep to
-# their edges, the report stream above the macro band.
-set middle [expr {$die_urx / 2}]
-set offset [expr {-[llength $clock_pins] / 2.0 + 0.5}]
-foreach clock $clock_pins {
-  set x [expr {$middle + $offset * $clock_pin_pitch}]
-  place_pin -pin_name $clock -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-  set offset [expr {$offset + 1}]
-}
-set west_start [expr {$band_top + $macro_halo + 2}]
-set south_start [expr {$band_right + $macro_halo + 2}]
-foreach {edge patterns} $pin_groups {
-  set ports {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend ports [get_name $port]
+# Every grade takes the frozen pin placement. Without one, clock pins straddle
+# the middle of the south edge and the other groups keep to their edges, the
+# report stream above the macro band.
+if {$pin_placement ne ""} {
+  source $pin_placement
+} else {
+  set middle [expr {$die_urx / 2}]
+  set offset [expr {-[llength $clock_pins] / 2.0 + 0.5}]
+  foreach clock $clock_pins {
+    set x [expr {$middle + $offset * $clock_pin_pitch}]
+    place_pin -pin_name $clock -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+    set offset [expr {$offset + 1}]
+  }
+  set west_start [expr {$band_top + $macro_halo + 2}]
+  set south_start [expr {$band_right + $macro_halo + 2}]
+  foreach {edge patterns} $pin_groups {
+    set ports {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend ports [get_name $port]
+      }
     }
+    switch $edge {
+      west  { set region "left:$west_start-$die_ury" }
+      east  { set region "right:*" }
+      south { set region "bottom:$south_start-$die_urx" }
+    }
+    set_io_pin_constraint -pin_names $ports -region $region
   }
-  switch $edge {
-    west  { set region "left:$west_start-$die_ury" }
-    east  { set region "right:*" }
-    south { set region "bottom:$south_start-$die_urx" }
+  foreach bus $pin_order_buses {
+    set bits [lsort -integer [lmap port [get_ports $bus\[*\]] {regsub {.*\[(\d+)\]$} [get_name $port] {\1}}]]
+    set_io_pin_constraint -group -order -pin_names [lmap bit $bits {string cat $bus \[ $bit \]}]
   }
-  set_io_pin_constraint -pin_names $ports -region $region
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
-foreach bus $pin_order_buses {
-  set bits [lsort -integer [lmap port [get_ports $bus\[*\]] {regsub {.*\[(\d+)\]$} [get_name $port] {\1}}]]
-  set_io_pin_constraint -group -order -pin_names [lmap bit $bits {string cat $bus \[ $bit \]}]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

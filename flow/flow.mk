@@ -16,7 +16,7 @@ FLOW_NETLIST ?= build/synth/gre_synth.v
 # buffer tree and shift paths get hold repair; CI also reads the sign-off
 # modes' SDCs.
 FLOW_SDC ?= constraints/gre_flow.sdc
-FLOW_CI_SDCS ?= $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/gre_func.sdc constraints/gre_shift.sdc))
+FLOW_CI_SDCS ?= $(FLOW_SDC) $(MODE_SDC_func) $(MODE_SDC_shift)
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -44,10 +44,21 @@ $(FLOW_STAMPS)/%.hash: % FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGES
-# The SDC sources its neighbours, so every SDC beside it counts.
-FLOW_COMMON := flow/lib.tcl $(FLOW_TOOL_HOOK) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+# The frozen pin placement, which the settings name, is an input of the floorplan.
+FLOW_PINS := flow/gre_pins.tcl
 
-$(FLOW_BUILD)/floorplan.odb: $(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)) \
+# The flow's SDC sources the common one, so both count.
+FLOW_COMMON := flow/lib.tcl $(FLOW_TOOL_HOOK) $(FLOW_SDC) $(dir $(FLOW_SDC))gre_common.sdc
+
+# A grade's settings: the common file with the grade's own appended.
+ifneq ($(GRADE_SETTINGS),)
+$(FLOW_SETTINGS): flow/settings.tcl $(GRADE_SETTINGS) FORCE
+	@mkdir -p $(@D)
+	@cat flow/settings.tcl $(GRADE_SETTINGS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
+
+$(FLOW_BUILD)/floorplan.odb: $(call flow_stamp,flow/floorplan.tcl $(FLOW_PINS) $(FLOW_COMMON) $(FLOW_NETLIST)) \
     $(call flow_sections,FLOORPLAN MACROS REGIONS PINS TAPS POWER_GRID ROUTING)
 	$(call flow_run,flow/floorplan.tcl,floorplan)
 
@@ -98,6 +109,14 @@ flow-outline: $(FLOW_NETLIST)
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(PNR) -no_init -no_splash -exit flow/outline.tcl > $(FLOW_BUILD)/logs/outline.log 2>&1
 	@grep -E '^(netlist|set|utilization)' $(FLOW_BUILD)/logs/outline.log
+
+# FROZEN PINS
+# The pins of a routed layout, written as the floorplan's pin placement for
+# every grade. Only a new outline calls for it; PIN_SOURCE names the run.
+.PHONY: pin-placement
+pin-placement: $(FLOW_BUILD)/final.odb
+	$(if $(PIN_SOURCE),,$(error PIN_SOURCE must name the layout run))
+	$(PYTHON) scripts/pin_placement.py $(FLOW_BUILD)/final.def $(FLOW_PINS) --source "$(PIN_SOURCE)"
 
 # GDS
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -207,8 +226,8 @@ $(VIEW_DIR)/gre_%.spef: $(VIEW_DIR)/extracted.spef
 # The LEF and the netlist come from the first session. Arguments: mode, corner.
 define view_model_rule
 $(VIEW_DIR)/gre_$(1)_$(2).lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/gre_$(2).spef flow/views.tcl flow/lib.tcl \
-    scripts/views_kit.tcl constraints/gre_$(1).sdc constraints/gre_common.sdc
-	CHECK_SDC=constraints/gre_$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
+    scripts/views_kit.tcl $(MODE_SDC_$(1)) constraints/gre_common.sdc
+	CHECK_SDC=$(MODE_SDC_$(1)) VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
 	  VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(PNR) -no_init -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/logs/views_model_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/views_model_$(1)_$(2).log; exit 1; }
@@ -219,16 +238,16 @@ $(VIEW_DIR)/gre.lef $(VIEW_DIR)/gre.v: $(VIEW_DIR)/gre_$(firstword $(VIEW_MODES)
 
 # STANDALONE SDC
 # Arguments: mode, corner.
-view_sdc = CHECK_SDC=constraints/gre_$(1).sdc VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
+view_sdc = CHECK_SDC=$(MODE_SDC_$(1)) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) SIGNOFF_ROLE=$(call view_role,$(2)) \
   $(OPENROAD) -no_init -no_splash -exit scripts/views_sdc.tcl > $(FLOW_BUILD)/logs/views_$(1)_$(2).log 2>&1 \
   || { tail -n 20 $(FLOW_BUILD)/logs/views_$(1)_$(2).log; exit 1; }; \
   grep '^committed constraints' $(FLOW_BUILD)/logs/views_$(1)_$(2).log
 VIEW_SDC_INPUTS := $(FLOW_BUILD)/final.odb flow/lib.tcl scripts/views_sdc.tcl scripts/views_kit.tcl constraints/gre_common.sdc
 
-$(VIEW_DIR)/gre_func_%.sdc: $(VIEW_DIR)/gre_%.spef $(VIEW_SDC_INPUTS) constraints/gre_func.sdc
+$(VIEW_DIR)/gre_func_%.sdc: $(VIEW_DIR)/gre_%.spef $(VIEW_SDC_INPUTS) $(MODE_SDC_func)
 	$(call view_sdc,func,$*)
 
-$(VIEW_DIR)/gre_shift_%.sdc: $(VIEW_DIR)/gre_%.spef $(VIEW_SDC_INPUTS) constraints/gre_shift.sdc
+$(VIEW_DIR)/gre_shift_%.sdc: $(VIEW_DIR)/gre_%.spef $(VIEW_SDC_INPUTS) $(MODE_SDC_shift)
 	$(call view_sdc,shift,$*)
 
 $(VIEW_DIR)/gre.gds: $(FLOW_BUILD)/gre.gds

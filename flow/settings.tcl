@@ -45,6 +45,9 @@ set lane_patterns {u_lane0/* north u_lane1/* south}
 set lane_density 0.60
 
 # PINS
+# The pins are frozen with the outline. Every grade places them from this
+# file, which make pin-placement writes from a routed layout.
+set pin_placement flow/gre_pins.tcl
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_groups {

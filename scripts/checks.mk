@@ -82,7 +82,7 @@ clock_extract = rm -rf $(1) && mkdir -p $(1) && \
 
 # Arguments: folder, mode, corner, latency limit, skew limit.
 clock_run = CHECK_ODB=$(1)/final.odb CHECK_SPEF=$(1)/final.spef CHECK_THREADS=$(THREADS) \
-  CHECK_SDC=constraints/gre_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) FLOW_HOME=$(FLOW_HOME) \
+  CHECK_SDC=$(MODE_SDC_$(2)) CHECK_MODE=$(2) CHECK_CORNER=$(3) FLOW_HOME=$(FLOW_HOME) \
   LATENCY_LIMIT_PS=$(4) SKEW_LIMIT_PS=$(5) $(PNR) -no_init -no_splash -exit scripts/check_clocks.tcl
 
 check-clocks: $(call check_inputs,$(CHECK_ODB))
@@ -193,7 +193,7 @@ check-reset-x-fails:
 # FLOW AGAINST SIGN-OFF
 # The flow's routed timing view (its own extraction, both corners in one
 # session, the layout SDC) against a sign-off run's, endpoint by endpoint.
-COMPARE_SIGNOFF ?= build/signoff/gre
+COMPARE_SIGNOFF ?= $(SIGNOFF_OUT)
 .PHONY: compare-views
 compare-views: $(call check_inputs,$(CHECK_ODB))
 	@mkdir -p $(CHECKS_BUILD)/compare
@@ -212,7 +212,7 @@ worst-paths:
 	$(PYTHON) scripts/path_groups.py $(COMPARE_SIGNOFF) | tee $(CHECKS_BUILD)/paths/groups.txt
 	@for corner in SS FF; do \
 	  PATHS_DEF=$(FLOW_BUILD)/final.def PATHS_SPEF=$(COMPARE_SIGNOFF)/parasitics/$$corner.spef \
-	    PATHS_SDC=constraints/gre_func.sdc PATHS_CORNER=$$corner PATHS_OUT=$(CHECKS_BUILD)/paths/func_$$corner.tsv \
+	    PATHS_SDC=$(MODE_SDC_func) PATHS_CORNER=$$corner PATHS_OUT=$(CHECKS_BUILD)/paths/func_$$corner.tsv \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl \
 	    > $(CHECKS_BUILD)/paths/func_$$corner.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/paths/func_$$corner.log; exit 1; }; \
 	  echo "full paths in $(CHECKS_BUILD)/paths/func_$$corner.tsv.rpt"; \
@@ -240,3 +240,48 @@ clock-gates: $(call check_inputs,$(CHECK_ODB))
 # Enable duty of every RTL gate in a sign-off run's workload activity.
 gate-duty:
 	@$(PYTHON) scripts/gate_duty.py $(COMPARE_SIGNOFF)/activity/activity.tcl
+
+# SPEED GRADES
+# Both grades' layouts must fit one slot: the same LEF size and pins, and the
+# macros in the same places. Each grade's views are built by its own make
+# views; a missing one fails.
+GRADE_BUILDS ?= build/flow build/flow_1g2
+grade_lefs = $(addsuffix /views/gre.lef,$(GRADE_BUILDS))
+grade_defs = $(addsuffix /final.def,$(GRADE_BUILDS))
+
+.PHONY: check-grades check-grades-fails
+check-grades:
+	@mkdir -p $(CHECKS_BUILD)/grades
+	@$(PYTHON) scripts/compare_grades.py --lef $(grade_lefs) --def $(grade_defs) > $(CHECKS_BUILD)/grades/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/grades/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS grades' $(CHECKS_BUILD)/grades/check.log; then exit 1; fi
+
+# The bad input is the second LEF with cmd_ready 0.054 um further north.
+check-grades-fails:
+	@mkdir -p $(CHECKS_BUILD)/grades
+	@awk '/^  PIN cmd_ready$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.054; $$5 += 0.054; pin = 0 } { print }' \
+	  $(lastword $(grade_lefs)) > $(CHECKS_BUILD)/grades/moved_pin.lef
+	@if cmp -s $(lastword $(grade_lefs)) $(CHECKS_BUILD)/grades/moved_pin.lef; then echo "cmd_ready not found"; exit 1; fi
+	@$(call check_must_fail,$(PYTHON) scripts/compare_grades.py --lef $(firstword $(grade_lefs)) $(CHECKS_BUILD)/grades/moved_pin.lef \
+	  --def $(grade_defs),$(CHECKS_BUILD)/grades/moved_pin.log,grades,: pin cmd_ready differs)
+	@echo "check-grades fails with cmd_ready moved in one LEF, as it must"
+
+# FAILING PATHS BY CLASS
+# Every endpoint of a layout under its setup bound at SS and its hold bound at
+# FF, on a sign-off run's parasitics and this grade's functional constraints,
+# grouped by the design's path classes. A report, not a check.
+CLASSES_DEF ?= $(FLOW_BUILD)/final.def
+CLASSES_SIGNOFF ?= $(SIGNOFF_OUT)
+CLASSES_BOUND_PS ?= 0
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CHECKS_BUILD)/classes
+	@for corner in SS FF; do \
+	  PATHS_DEF=$(CLASSES_DEF) PATHS_SPEF=$(CLASSES_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=$(MODE_SDC_func) \
+	    PATHS_CORNER=$$corner PATHS_BOUND_PS=$(CLASSES_BOUND_PS) PATHS_OUT=$(CHECKS_BUILD)/classes/func_$$corner.tsv \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/failing_paths.tcl \
+	    > $(CHECKS_BUILD)/classes/func_$$corner.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/classes/func_$$corner.log; exit 1; }; \
+	  grep '^failing paths' $(CHECKS_BUILD)/classes/func_$$corner.log || exit 1; \
+	  $(PYTHON) scripts/path_classes.py $(CHECKS_BUILD)/classes/func_$$corner.tsv \
+	    --title "$(CLASSES_DEF), func $$corner, under $(CLASSES_BOUND_PS) ps" || exit 1; \
+	done

@@ -2,8 +2,8 @@
 # The routed netlist is simulated at rest on the kit's cell models, and its
 # own activity replaces the workload's in the sign-off power run's setup.
 TCLSH ?= tclsh
-IDLE_FLOW ?= build/flow
-IDLE_SIGNOFF ?= build/signoff/gre
+IDLE_FLOW ?= $(FLOW_BUILD)
+IDLE_SIGNOFF ?= $(SIGNOFF_OUT)
 IDLE_BUILD ?= build/idle
 IDLE_THREADS ?= 4
 IDLE_SCOPE ?= idle_tb/dut
