@@ -146,7 +146,19 @@ proc stitch_chain {index head_net chain scan_enable} {
   set block [ord::get_db_block]
   set old [$block findInst "scan_out_tap_$index"]
   if {$old ne "NULL"} {
+    # Timing repair may have hung functional loads behind the old tap, which
+    # carries the old last flop's output. They go back to the tap's input
+    # net before the tap goes, and the port buffer is reconnected below.
+    set old_input [[$old findITerm A] getNet]
     set old_net [[$old findITerm Y] getNet]
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm getInst] ne $old && [$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $old_input
+        }
+      }
+    }
     foreach iterm [$old getITerms] {
       $iterm disconnect
     }
