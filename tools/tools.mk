@@ -86,6 +86,12 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP)_synth.v
 # The four-state simulator, called with the sources, include folders, top, seed and plusargs.
 FOUR_STATE_RUN = $(POPPY) sim --threads 1 $(addprefix -I,$(2)) $(1) --top $(3) --seed $(4) $(5)
 
+# Timing checks of a run with SDF: the options that list every violation in a
+# report, and the count of violations that the run's log gives (empty if the
+# log has no count).
+FOUR_STATE_TIMING_CHECKS = -tchk_report $(1)
+four_state_violations = sed -n 's/^\[tchk\] timing checks [^:]*: \([0-9][0-9]*\) violation.*/\1/p' $(1)
+
 # LAYOUT HOOK
 FLOW_TOOL_HOOK ?= tools/pnr_hook.tcl
 export FLOW_TOOL_HOOK
