@@ -18,7 +18,7 @@ CLOCK_SKEW_LIMIT_PS ?= 80
 RF_WIRE_LIMIT_UM ?= 60
 SCAN_CHAINS ?= 16
 
-OWN_CHECKS := check-slvt check-clocks check-rf-wire check-scan-shift check-reset-x
+OWN_CHECKS := check-slvt check-clocks check-rf-wire check-scan-shift check-scan-capture check-reset-x
 
 .PHONY: own-checks own-checks-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
 
@@ -82,7 +82,7 @@ clock_extract = rm -rf $(1) && mkdir -p $(1) && \
 
 # Arguments: folder, mode, corner, latency limit, skew limit.
 clock_run = CHECK_ODB=$(1)/final.odb CHECK_SPEF=$(1)/final.spef CHECK_THREADS=$(THREADS) \
-  CHECK_SDC=$(MODE_SDC_$(2)) CHECK_MODE=$(2) CHECK_CORNER=$(3) FLOW_HOME=$(FLOW_HOME) \
+  CHECK_SDC=$$(test $(2) = shift && echo $(MODE_SDC_shift) || echo $(MODE_SDC_func)) CHECK_MODE=$(2) CHECK_CORNER=$(3) FLOW_HOME=$(FLOW_HOME) \
   LATENCY_LIMIT_PS=$(4) SKEW_LIMIT_PS=$(5) $(PNR) -no_init -no_splash -exit scripts/check_clocks.tcl
 
 check-clocks: $(call check_inputs,$(CHECK_ODB))
