@@ -38,6 +38,83 @@ foreach macro [find_instances */u_macro] {
   $iterm disconnect
 }
 
+# LARGE GATED GROUPS
+# The tree builder copies a clock gate only where it sees fit, and a gate that
+# it leaves whole clocks its flops across the register file or a lane through
+# one or two buffer levels, early near the gate and late far from it (40 ps
+# within a lane's 460 flops on one placement). With a size set for the grade,
+# every gate with more flops than that is copied before the tree, one copy
+# for each compact group of about that many flops, cut by halving the group
+# across its longer side. Each copy takes the gate's clock, enable and test
+# enable and sits at its group's centre.
+proc split_group {points count} {
+  if {$count <= 1 || [llength $points] < 2} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $first / $count}]
+  return [concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_group [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set copies 0
+if {$cts_gate_group_size > 0} {
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set count [expr {int(ceil(double([llength $points]) / $cts_gate_group_size))}]
+    if {$count < 2} {
+      continue
+    }
+    set index 0
+    foreach group [split_group $points $count] {
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set name [regsub -all {[\\/\[\]\.]+} [$gate getName] _]
+        set copy [odb::dbInst_create $block [$gate getMaster] "group_${index}_$name"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "group_${index}_$name"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach point $group {
+          [lindex $point 0] disconnect
+          [lindex $point 0] connect $copy_net
+        }
+        incr copies
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    puts "gate [$gate getName]: [llength $points] flops in $count groups"
+  }
+}
+if {$copies > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TREES
 # The register clock pins may see at most 60 ps of slew at the typical
 # corner. The tree builder's own options for that come from the tool hook.

@@ -90,6 +90,7 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 16                 ;# flops on one leaf buffer, for sharp edges at the flops
+set cts_gate_group_size 0                ;# flops of a gate's copy made before the tree; 0 leaves copies to the tree builder
 set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_L
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
