@@ -94,7 +94,7 @@ if {$cts_gate_group_size > 0} {
         foreach pin {CLK ENA SE} {
           [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set copy_net [odb::dbNet_create $block "group_${index}_$name"]
+        set copy_net [odb::dbNet_create $block "group_${index}_${name}_clock"]
         $copy_net setSigType CLOCK
         [$copy findITerm GCLK] connect $copy_net
         foreach point $group {
