@@ -31,7 +31,16 @@ help:
 # CI
 test: ci
 
-ci: ci-signoff flow-ci flow-check-fails equivalence ci-early
+ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade
+
+# The 1.2 GHz grade in CI: its bench at its own period, its synthesis and its
+# layout to global placement with the flow's checks and the early sign-off.
+.PHONY: ci-grade ci-grade-signoff
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1g2 ci-grade-signoff flow-ci ci-early
+
+ci-grade-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci$(grade_tag)
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci$(grade_tag)
