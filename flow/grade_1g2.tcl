@@ -9,4 +9,9 @@
 set cts_gate_group_size 64
 
 # RECOVERY
+# In this grade's layouts the detailed routes never lowered the worst setup
+# slack below the recovery's estimate (0.0, +6.6 and +7.8 ps), while the
+# recovery's own new routes after its hold repair took it 14.8 to 15.8 ps
+# down, which the stage mends by restoring at most 11 cells. The margin stays
+# at 10 ps, as in the 1.0 GHz grade.
 set recover_setup_margin 10
