@@ -152,9 +152,9 @@ $(FLOW_BUILD)/gre_%_cells.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_$*_cells.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/picture_$*_cells.log; exit 1; }
 
-# The committed picture in doc/ is made by this rule, in 48 colours to keep
-# it small.
-doc/gre_layout.png: $(FLOW_BUILD)/gre_final_cells.png
+# The committed pictures in doc/ are made by this rule, one a grade, in 48
+# colours to keep them small.
+doc/gre_layout$(grade_tag).png: $(FLOW_BUILD)/gre_final_cells.png
 	$(CONVERT) $< -alpha off -colors 48 PNG8:$@
 
 flow-picture: $(FLOW_BUILD)/gre_final.png $(FLOW_BUILD)/gre_final_cells.png

@@ -9,6 +9,7 @@ ifeq ($(filter $(GRADES),$(GRADE)),)
 $(error GRADE must be one of $(GRADES))
 endif
 grade_tag := $(if $(filter 1g0,$(GRADE)),,_$(GRADE))
+GRADE_CORE_PERIOD_NS := $(if $(filter 1g2,$(GRADE)),0.8333,1.0)
 
 SYNTH_DIR ?= build/synth$(grade_tag)
 SYNTH_SDC ?= constraints/gre$(grade_tag)_func.sdc

@@ -3,7 +3,8 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 BREAKDOWN_FLOW ?= $(FLOW_BUILD)
 BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)
-BREAKDOWN_BUILD ?= build/breakdown
+BREAKDOWN_BUILD ?= build/breakdown$(grade_tag)
+BREAKDOWN_LIMITS ?= signoff/$(SIGNOFF_NAME).limits.toml
 BREAKDOWN_THREADS ?= 4
 
 .PHONY: breakdown breakdown-fails
@@ -20,7 +21,7 @@ breakdown:
 	    echo "FAIL breakdown: clock-pin power run, exit $$status, see $(BREAKDOWN_BUILD)/power.log"; exit 1; \
 	  fi
 	@$(PYTHON) scripts/breakdown.py --flow $(BREAKDOWN_FLOW) --signoff $(BREAKDOWN_SIGNOFF) \
-	  --work $(BREAKDOWN_BUILD) > $(BREAKDOWN_BUILD)/breakdown.txt; status=$$?; \
+	  --work $(BREAKDOWN_BUILD) --limits $(BREAKDOWN_LIMITS) > $(BREAKDOWN_BUILD)/breakdown.txt; status=$$?; \
 	  cat $(BREAKDOWN_BUILD)/breakdown.txt; exit $$status
 
 # The tables must refuse a power table cut off in the middle of a line.
@@ -29,7 +30,7 @@ breakdown-fails:
 	@mkdir -p $(BREAKDOWN_BUILD)/fails/power
 	@head -c 4000000 $(BREAKDOWN_SIGNOFF)/power/instances.tsv > $(BREAKDOWN_BUILD)/fails/power/instances.tsv
 	@if $(PYTHON) scripts/breakdown.py --flow $(BREAKDOWN_FLOW) --signoff $(BREAKDOWN_BUILD)/fails \
-	    --work $(BREAKDOWN_BUILD) > $(BREAKDOWN_BUILD)/fails/breakdown.log 2>&1; then \
+	    --work $(BREAKDOWN_BUILD) --limits $(BREAKDOWN_LIMITS) > $(BREAKDOWN_BUILD)/fails/breakdown.log 2>&1; then \
 	  echo "breakdown accepted a truncated power table"; exit 1; \
 	fi
 	@grep -m 1 '^FAIL breakdown: .*instances.tsv' $(BREAKDOWN_BUILD)/fails/breakdown.log

@@ -4,11 +4,12 @@ import collections
 import os
 import re
 import sys
+import tomllib
 
 STAGES = ["floorplan", "scan", "place_gp", "place", "cts", "grt", "recover", "route", "eco", "final"]
 # Layouts from before the recovery stage have no recover.v.
 OPTIONAL_STAGES = {"recover"}
-SPEC_SRAM_MW = {"fakeram_256x128": 4.0, "fakeram7_256x32": 1.5}
+SRAM_MASTERS = ("fakeram_256x128", "fakeram7_256x32")
 RELEASE_PLACED_CELLS = 45358
 
 CLOCK_PARTS = ["clock tree buffers", "clock gates and copies", "balance buffers", "register clock pins"]
@@ -173,7 +174,17 @@ def main():
     parser.add_argument("--power", help="power table in place of the sign-off run's")
     parser.add_argument("--title", default="Workload power by class (mW)")
     parser.add_argument("--power-only", action="store_true")
+    parser.add_argument("--limits", required=True, help="limits file with the specification's SRAM power")
     args = parser.parse_args()
+
+    # The specification's SRAM power in mW, by master, from the grade's limits.
+    try:
+        with open(args.limits, "rb") as handle:
+            spec_sram_mw = tomllib.load(handle)["power"]["macro_mw"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"no SRAM power in {args.limits}: {error}")
+    if sorted(spec_sram_mw) != sorted(SRAM_MASTERS):
+        raise Failure(f"{args.limits} gives SRAM power for {sorted(spec_sram_mw)}, not {sorted(SRAM_MASTERS)}")
 
     power_path = args.power or os.path.join(args.signoff, "power", "instances.tsv")
     power = read_power_table(power_path)
@@ -355,20 +366,20 @@ def main():
         own = [own[i] + parts[i] for i in range(3)]
     rows.append(power_row("block's own cells", own))
     sram_masters = collections.Counter(insts[name]["master"] for name in insts if kind[name] == "sram")
-    if sram_masters != collections.Counter({master: 2 for master in SPEC_SRAM_MW}):
+    if sram_masters != collections.Counter({master: 2 for master in SRAM_MASTERS}):
         raise Failure(f"SRAM macros are {dict(sram_masters)}, not two of each")
     rows.append(power_row("SRAMs, Liberty models (estimate)", sums["sram"]))
-    for master in SPEC_SRAM_MW:
+    for master in SRAM_MASTERS:
         parts = [0.0, 0.0, 0.0]
         for name in insts:
             if insts[name]["master"] == master:
                 internal, switching, leakage, total = power[name][1]
                 parts = [parts[0] + switching, parts[1] + internal, parts[2] + leakage]
         rows.append(power_row(f"  2 x {master}", parts))
-    spec_sram = sum(SPEC_SRAM_MW[master] * count for master, count in sram_masters.items()) * 1e-3
+    spec_sram = sum(spec_sram_mw[master] * count for master, count in sram_masters.items()) * 1e-3
     if not args.power_only:
         rows.append(["SRAMs, specification's assumption", "", "", "", mw(spec_sram)])
-        for master, value in SPEC_SRAM_MW.items():
+        for master, value in spec_sram_mw.items():
             rows.append([f"  2 x {master}", "", "", "", mw(2 * value * 1e-3)])
         rows.append(["SoC figure: own cells and SRAMs as assumed", "", "", "", mw(sum(own) + spec_sram)])
     out.append(table(args.title, ["Class", "Switching", "Internal", "Leakage", "Total"], rows))

@@ -4,10 +4,11 @@
 TCLSH ?= tclsh
 IDLE_FLOW ?= $(FLOW_BUILD)
 IDLE_SIGNOFF ?= $(SIGNOFF_OUT)
-IDLE_BUILD ?= build/idle
+IDLE_BUILD ?= build/idle$(grade_tag)
 IDLE_THREADS ?= 4
 IDLE_SCOPE ?= idle_tb/dut
 IDLE_PLUSARGS ?=
+IDLE_CORE_PERIOD_NS ?= $(GRADE_CORE_PERIOD_NS)
 IDLE_CELL_MODELS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 IDLE_SRAM_MODELS ?= tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
 IDLE_SIM := $(IDLE_BUILD)/sim
@@ -22,7 +23,7 @@ idle-power:
 	  > $(IDLE_SIM)/cells.log 2>&1 || { cat $(IDLE_SIM)/cells.log; echo "FAIL idle_power: cell models"; exit 1; }
 
 # Simulation at rest
-	@$(call FOUR_STATE_RUN,tests/idle_tb.sv $(IDLE_FLOW)/final.v $(IDLE_SIM)/cells.v $(IDLE_CELL_MODELS) $(IDLE_SRAM_MODELS),,idle_tb,1,+vcd=$(IDLE_SIM)/raw.vcd $(IDLE_PLUSARGS)) \
+	@$(call FOUR_STATE_RUN,tests/idle_tb.sv $(IDLE_FLOW)/final.v $(IDLE_SIM)/cells.v $(IDLE_CELL_MODELS) $(IDLE_SRAM_MODELS),,idle_tb,1,+vcd=$(IDLE_SIM)/raw.vcd +core_period_ns=$(IDLE_CORE_PERIOD_NS) $(IDLE_PLUSARGS)) \
 	  > $(IDLE_SIM)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(window|clocks stopped|IDLE)' $(IDLE_SIM)/sim.log | head -n 5; \
 	  if [ $$status -ne 0 ] || ! grep -q '^IDLE PASS' $(IDLE_SIM)/sim.log || grep -q '^IDLE FAIL' $(IDLE_SIM)/sim.log; then \
@@ -36,7 +37,7 @@ idle-power:
 
 # Power by instance
 	@IDLE_SIGNOFF=$(IDLE_SIGNOFF) IDLE_WORK=$(IDLE_BUILD) IDLE_VCD=$(IDLE_BUILD)/idle.vcd IDLE_SCOPE=$(IDLE_SCOPE) \
-	  IDLE_X_NETS=$(IDLE_BUILD)/x_nets.txt \
+	  IDLE_X_NETS=$(IDLE_BUILD)/x_nets.txt IDLE_CORE_PERIOD_NS=$(IDLE_CORE_PERIOD_NS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(IDLE_THREADS) -exit scripts/idle_power.tcl > $(IDLE_BUILD)/power.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(Annotated|pins|sequential|clock|clk_|registers|other|nets|  |FAIL)' $(IDLE_BUILD)/power.log; \
@@ -49,6 +50,7 @@ idle-power:
 # Power by class
 	@$(PYTHON) scripts/breakdown.py --flow $(IDLE_FLOW) --signoff $(IDLE_SIGNOFF) --work $(IDLE_BUILD) \
 	  --power $(IDLE_BUILD)/power/instances.tsv --power-only --title "Idle power by class (mW)" \
+	  --limits signoff/$(SIGNOFF_NAME).limits.toml \
 	  > $(IDLE_BUILD)/idle.txt; status=$$?; \
 	  cat $(IDLE_BUILD)/idle.txt; exit $$status
 

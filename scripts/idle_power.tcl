@@ -53,7 +53,8 @@ source $ports_sdc
 # clock rate whatever the file says, so a clock gate that is off would count as
 # running. The clocks are therefore deleted again, as the sign-off power run
 # has none.
-set clock_periods {clk_core 1.0 clk_cfg 2.0}
+set core_period [expr {[info exists ::env(IDLE_CORE_PERIOD_NS)] ? $::env(IDLE_CORE_PERIOD_NS) : 1.0}]
+set clock_periods [list clk_core $core_period clk_cfg [expr {2 * $core_period}]]
 foreach {clock period} $clock_periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }

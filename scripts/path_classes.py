@@ -8,6 +8,7 @@ CLASSES = [
     ("crossings", lambda e, s, launch, capture: launch != capture),
     ("scan_en", lambda e, s, launch, capture: s.startswith("scan_en")),
     ("ports", lambda e, s, launch, capture: "/" not in e or "/" not in s),
+    ("scan hops", lambda e, s, launch, capture: e.endswith("/SI")),
     ("SRAM pins", lambda e, s, launch, capture: "/u_macro/" in e or "/u_macro/" in s),
     ("gate enables", lambda e, s, launch, capture: re.search(r"u_icg(/|$)", e) is not None),
     ("register-file read", lambda e, s, launch, capture: re.match(r"u_lane\d/operand_", e) is not None),
@@ -44,11 +45,11 @@ def main():
             except ValueError:
                 sys.exit(f"FAIL path classes: line {number} of {args.paths} has no slack")
             name = classify(endpoint, startpoint, launch, capture)
-            group = groups.setdefault(name, {"count": 0, "worst": 0.0, "total": 0.0, "path": ""})
+            group = groups.setdefault(name, {"count": 0, "worst": float("inf"), "total": 0.0, "path": ""})
             group["count"] += 1
             group["total"] += min(slack, 0.0)
-            if slack < group["worst"] or not group["path"]:
-                group["worst"] = min(group["worst"], slack)
+            if slack < group["worst"]:
+                group["worst"] = slack
                 group["path"] = f"{startpoint} -> {endpoint}"
     width = max([len(name) for name in groups] + [5])
     if args.title:
@@ -58,7 +59,8 @@ def main():
         print(f"{name:<{width}}  {group['count']:>6}  {group['worst']:>9.1f}  {group['total']:>10.1f}  {group['path']}")
     count = sum(group["count"] for group in groups.values())
     total = sum(group["total"] for group in groups.values())
-    print(f"{'all':<{width}}  {count:>6}  {min([g['worst'] for g in groups.values()] + [0.0]):>9.1f}  {total:>10.1f}")
+    worst = min([group["worst"] for group in groups.values()] + [float("inf")])
+    print(f"{'all':<{width}}  {count:>6}  {worst:>9.1f}  {total:>10.1f}")
 
 
 if __name__ == "__main__":

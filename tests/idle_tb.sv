@@ -3,12 +3,19 @@
 
 module idle_tb;
 
-  localparam real HALF_PERIOD_NS = 0.5;      // clk_core at 1.0 GHz, clk_cfg at half of it
   localparam int  PRELOAD_CYCLES = 2048;     // clk_core cycles of scan shift, so 1024 of clk_cfg
   localparam int  RESET_CYCLES = 16;         // clk_core cycles, so 8 of clk_cfg
   localparam int  SETTLE_CYCLES = 1000;      // clk_core cycles after the release
   localparam int  WINDOW_CYCLES = 2000;      // clk_core cycles dumped
 
+  // clk_core at 1.0 GHz unless +core_period_ns= gives its period; clk_cfg at half its rate
+  function automatic real core_half_period();
+    real period = 1.0;
+    void'($value$plusargs("core_period_ns=%f", period));
+    return period / 2;
+  endfunction
+
+  real half_period_ns = core_half_period();
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_core_n = 1'b0;
@@ -82,12 +89,12 @@ module idle_tb;
   // clk_cfg toggles on every rising edge of clk_core, so each of its rising
   // edges meets every second rising edge of clk_core.
   always begin
-    #(HALF_PERIOD_NS);
+    #(half_period_ns);
     if (clocks_running) begin
       clk_core = 1'b1;
       clk_cfg = ~clk_cfg;
     end
-    #(HALF_PERIOD_NS);
+    #(half_period_ns);
     if (clocks_running) begin
       clk_core = 1'b0;
     end
@@ -145,7 +152,7 @@ module idle_tb;
 
     // RESETS
     repeat (RESET_CYCLES) @(posedge clk_core);
-    #(HALF_PERIOD_NS / 2);
+    #(half_period_ns / 2);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
 
@@ -154,7 +161,7 @@ module idle_tb;
     if (clk_cfg !== 1'b1) begin
       @(posedge clk_core);
     end
-    #(HALF_PERIOD_NS / 2);
+    #(half_period_ns / 2);
     expect_rest("after settling");
 
     // WINDOW
@@ -168,7 +175,7 @@ module idle_tb;
       $display("clocks stopped for the window");
     end
     for (int cycle = 0; cycle < WINDOW_CYCLES; cycle++) begin
-      #(2 * HALF_PERIOD_NS);
+      #(2 * half_period_ns);
       if (clocks_running) begin
         expect_rest($sformatf("window cycle %0d", cycle));
       end
