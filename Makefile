@@ -49,7 +49,9 @@ ci-early: $(FLOW_BUILD)/place_gp.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early$(grade_tag)
 
 # SIGN-OFF
-signoff: flow views own-checks signoff-run views-check
+# The 1.2 GHz grade also holds its views to the 1.0 GHz grade's, which must
+# be built first.
+signoff: flow views own-checks signoff-run views-check $(if $(grade_tag),check-grades)
 
 # The IR-drop feed points follow the routed M7 straps; regenerate after a
 # change of the power grid and commit the result.

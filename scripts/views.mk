@@ -2,7 +2,7 @@
 # Each view is read as the SoC will read it, in a fresh session, with the
 # kit's files and the views alone. The routed DEF is the reference for the
 # LEF's pins and the sign-off reports for the worst slacks.
-VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_DIR ?= build/views_check$(grade_tag)
 VIEWS_SIGNOFF_REPORTS ?= $(SIGNOFF_OUT)/timing
 VIEWS_OUTLINE_UM ?= 175.176 x 126.360
 VIEWS_MACROS ?= fakeram_256x128=2 fakeram7_256x32=2
