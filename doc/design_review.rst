@@ -171,10 +171,15 @@ got a review of its own, T1 to T6.
      - medium
      - The layout flow's SDC times ``scan_en`` as a ``clk_core`` input with
        half the period of input delay, ten times the shift rate, to every SE
-       pin of flops and gates, at SS and FF. No gate-level
-       shift-capture-shift simulation was written; it stays a gap.
+       pin of flops and gates, at SS and FF. Release 1.3 adds a timed
+       gate-level capture: every chain is loaded at 100 MHz, ``scan_en``
+       drops for one capture pulse, and every unloaded bit is compared with
+       the synthesized netlist's state from the same load.
      - ``make clock-gates``: SE setup and hold at every gate and copy on the
-       final layout; ``check-scan-shift`` for shift alone.
+       final layout; ``check-scan-shift`` for shift alone;
+       ``check-scan-capture`` on each grade's routed netlist with its SDF at
+       SS and FF, in ``make signoff`` (fails with one gate's test enable cut
+       from ``scan_en``).
    * - T4
      - Input ports now reach gate enables, while the interface notes said
        every input is registered first.

@@ -409,6 +409,44 @@ sign-off (commit da92c8e) every part passed:
      - 4,813.68 / 4,813.7 ps
      - 4.87 / 4.9 ps
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (plan, Speed grade 1.2 GHz) fits the same slot: the same
+die, the same 419 pins in the same places and layers, the same macro places
+and the same M7 supply straps (``make check-grades`` compares the two LEFs
+and the macros). Its views come from ``make views GRADE=1g2`` in
+``build/flow_1g2/views``, under the same file and library names. The
+figures below are from its sign-off record (commit 29ef201).
+
+- ``clk_core`` runs at 0.8333 ns and ``clk_cfg`` at 1.6667 ns (600 MHz),
+  from the same PLL with aligned rising edges. Scan shift stays at 100 MHz.
+- The port budgets are the same figures in ps as at 1.0 GHz, so the block
+  keeps less of each cycle (383 ps after the report stream's input delay).
+- Mean clock arrival at the registers (sign-off): ``clk_core`` 200.3 ps at
+  SS and 119.1 ps at FF, ``clk_cfg`` 210.6 and 128.5 ps. Own check, SRAM
+  clock pins included: ``clk_core`` 199.8 / 218.5 / 246.6 ps (min / mean /
+  max) and 46.8 ps of skew at SS, 113.3 / 128.8 / 146.7 ps and 33.5 ps at
+  FF; ``clk_cfg`` 8.4 ps of skew at SS and 10.7 ps at FF. The clock of
+  every port register arrives within 19.1 ps of its clock's mean.
+- The SRAM power assumption scales with the clock: 4.8 mW per
+  fakeram_256x128 and 1.8 mW per fakeram7_256x32, 13.2 mW for the four.
+- On the sustained workload the block draws 21.6 mW at SS: 8.4 mW in its
+  own cells and 13.2 mW in the SRAMs as assumed (``make breakdown
+  GRADE=1g2``). Of the 8.4 mW, 4.9 mW is the clock network, 1.4 mW of it
+  in the clock gates and their copies, and 0.34 mW is leakage. At rest the
+  own cells draw 3.481 mW.
+- Static IR drop: 8.0 mV (1.27 percent) on the worst rail with the same
+  feed points, an estimate as at 1.0 GHz.
+- The netlist holds 1,018 clock gates: the grade copies every gate with more
+  than 64 flops into groups before the tree, and the tree builder copies
+  those again.
+- ``make views-check GRADE=1g2`` passed: the netlist, SPEF and standalone
+  SDC give sign-off's worst slacks within 0.1 ps (setup 16.7 ps at SS and
+  208.8 ps at FF, hold 22.5 ps at SS and 6.3 ps at FF, in func; shift
+  4,663.8 and 4,821.9 ps of setup), and every Liberty model meets every
+  port group's budget.
+
 What the views do not model
 ---------------------------
 

@@ -26,12 +26,12 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz in functional mode, 100 MHz in scan shift.
+     - Core clock, 1.0 GHz in functional mode (1.2 GHz in the 1.2 GHz grade), 100 MHz in scan shift.
    * - ``clk_cfg``
      - in
      - 1
      -
-     - Control clock, 500 MHz in functional mode, 100 MHz in scan shift.
+     - Control clock, 500 MHz in functional mode (600 MHz in the 1.2 GHz grade), 100 MHz in scan shift.
        Same PLL as ``clk_core``, rising edges aligned.
    * - ``rst_core_n``
      - in

@@ -7,7 +7,8 @@ report of 256 UEs, takes candidate sets of n UEs from the MAC scheduler,
 correlates the candidates' beams, rates every pair and every triple, and
 returns the best eight groups of each set. The SoC carries two instances.
 
-The block is one flat level ``gre`` in ASAP7 at 1.0 GHz, with four SRAM
+The block is one flat level ``gre`` in ASAP7 at 1.0 GHz, with a second speed
+grade at 1.2 GHz (Speed grade 1.2 GHz below), and with four SRAM
 macros and about 50,000 placed standard cells. Ports, registers and
 result formats are in the interface notes. This document is the
 specification behind them: units, number formats, schedule, memories,
@@ -771,3 +772,72 @@ footprint stays, so no cell moves. Hold is then repaired again under its
 margin. Leakage is a small share of the block's power (0.35 mW of 8.1 mW in
 release 1.0), but SLVT cells drew 61 percent of it from under 5 percent of
 the cells, so the threshold-voltage mix is where recovery pays.
+
+Speed grade 1.2 GHz
+-------------------
+
+The block has a second speed grade with ``clk_core`` at 1.2 GHz. It has the
+same function, RTL, outline, pin positions and macro places as the 1.0 GHz
+grade, so the SoC can take either layout in the same slot. The 1.0 GHz grade
+stays the default build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period func, 1.0 GHz grade
+     - Period func, 1.2 GHz grade
+     - Period shift
+   * - ``clk_core``
+     - 1.0 ns
+     - 0.8333 ns
+     - 10 ns
+   * - ``clk_cfg``
+     - 2.0 ns
+     - 1.6667 ns (600 MHz)
+     - 10 ns
+
+``clk_cfg`` stays half of ``clk_core``, from the same PLL with aligned
+edges, so every crossing is still the 2:1 synchronous one of Clocks and modes.
+The constraints give the two clocks 833.3 and 1666.6 ps, so that the edges
+stay aligned in the timer. The SRAM power assumption scales with the clock:
+4.8 mW per fakeram_256x128 and 1.8 mW per fakeram7_256x32, for the power
+figure and the IR-drop analysis.
+
+Every other target is the same figure in both grades: the uncertainties of
+30, 60 and 8 ps, 5 percent OCV at SS with hold at FF too, the port budgets in
+ps (450 ps on the report stream, 400 ps on the command and results, 1.1 ns on
+AXI4-Lite), insertion delay at most 350 ps and skew within 80 ps per clock and
+mode, SLVT at most 25 percent of cells, signals on M1 to M7, static IR drop at
+most 2 percent per rail, at most 100,000 cells, at most 600 cycles per set at
+n = 12, the die area of the frozen outline, and the one-cycle register-file
+read with its net under 60 um. The grade's limits are the 1.0 GHz limits with
+the two periods and the two SRAM figures changed, and nothing else.
+
+The budgets shrink by the 166.7 ps of the period, and the port budgets,
+being absolute, take it all from the block's side:
+
+- The register file read has about 650 ps for the address fan-out, the
+  multiplexer and the wire, against about 815 ps at 1.0 GHz.
+- The report stream has 383 ps from the port to its first register, and the
+  command and result ports 433 ps. Each is still registered directly.
+- The AXI4-Lite port has 567 ps on each side.
+
+The grade uses the same RTL, schedule and cycle counts. Only the layout's
+threshold-voltage mix and sizing differ: synthesis and repair work to the
+shorter period, and the recovery stage keeps its margin on the grade's own
+routes. The grade's settings are the 1.0 GHz settings with a short file of
+its own appended (``flow/grade_1g2.tcl``), chosen by ``make GRADE=1g2``. Both
+grades read their pins from one frozen pin placement, taken from the release
+1.2 layout, because the pin placer otherwise follows the netlist and put 329
+of the 419 pins of the 1.2 GHz netlist elsewhere.
+
+The register file's word gates and the lanes' gates each clock 256 to 460
+flops. In the 1.0 GHz grade the tree builder copies most of them into compact
+groups, and the twins of Floorplan take care of the rest. On the 1.2 GHz
+grade's placement it left both lane gates and five word gates whole, and
+``clk_core`` came out with 66.6 ps of skew. The grade therefore copies every
+gate with more than 64 flops before the tree is built, one copy for each
+group of about 64 flops cut by location, and the builder then builds a
+compact branch under each copy (run records, the 1.2 GHz grade). The
+1.0 GHz grade leaves the copies to the builder, as released.

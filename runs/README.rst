@@ -234,3 +234,39 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 39,705 placed cells
+   * - `1.2 GHz grade <grade_1g2.rst>`_: release 1.2's layout timed at 1.2 GHz
+     - 995ac76
+     - sign-off slack on the routed layout
+     - -146.5 (sign-off)
+     - -80,885
+     - +4.8 (sign-off, unchanged)
+     - as release 1.2
+     - as release 1.2
+     - 982 of 20,933 endpoints fail setup
+   * - `1.2 GHz grade <grade_1g2.rst>`_, r1 and r2
+     - 995ac76
+     - GDS; whole sign-off on r2
+     - +8.6 and +7.5 (flow); r2 passed sign-off's slack check
+     - 0
+     - +7.4 and +7.2 (flow)
+     - 86 to 111 gcell edges one track over the adjusted capacity
+     - 0
+     - r2: 16 open inputs after the scan restitch
+   * - `1.2 GHz grade <grade_1g2.rst>`_, t1, t2 and t6 (branch buffers, no builder copies)
+     - edde80b to 1d301e6
+     - GDS
+     - +6.6, +8.1, +3.9 (flow)
+     - 0
+     - +6.2, +7.2, +6.8 (flow)
+     - as r2
+     - 0
+     - skew 64.9, 66.9, 69.4 ps at SS
+   * - `1.2 GHz grade <grade_1g2.rst>`_, r3, and its sign-off record
+     - 29ef201
+     - whole sign-off
+     - +16.7 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 86 gcell edges one track over the adjusted capacity; 0 after detailed route
+     - 0
+     - 43,396 placed cells, 7,435 um2, 8.376 mW own cells

@@ -1,5 +1,11 @@
-Worst paths, eighth sign-off
-============================
+Worst paths
+===========
+
+The first part is the 1.0 GHz grade's (eighth sign-off), whose layout
+release 1.3 keeps; the second is the 1.2 GHz grade's.
+
+1.0 GHz grade, eighth sign-off
+------------------------------
 
 The ten worst setup endpoints at SS and the ten worst hold endpoints at FF in
 func mode, from the eighth sign-off's timing facts (layout of commit
@@ -9,7 +15,7 @@ sign-off's version of this record (release 1.0) is in the history of this
 file.
 
 Setup at SS
------------
+~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -81,7 +87,7 @@ Every group's worst endpoint:
        needed.
 
 Hold at FF
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -134,3 +140,124 @@ Hold at FF
      - +15.6
      - Codebook words from ``u_csr`` (``clk_cfg``) into the codebook SRAM,
        now that ``clk_cfg`` arrives with or after ``clk_core``.
+
+1.2 GHz grade
+-------------
+
+From the grade's sign-off record (layout of commit 29ef201), with
+``make worst-paths GRADE=1g2``; full paths go to ``build/checks_1g2/paths``.
+
+Setup at SS
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   setup func SS: 10 worst endpoints (ps)
+     +16.7  control    u_seq/pair_a_q[0][1]      -> u_seq/lane_delta[1]
+     +17.6  evaluator  u_group_eval/sinr_a2_q[5] -> u_group_eval/scaled_a_q[15]
+     +18.4  evaluator  u_group_eval/sinr_c2_q[5] -> u_group_eval/scaled_c_q[15]
+     +19.3  evaluator  u_group_eval/sinr_a2_q[8] -> u_group_eval/scaled_a_q[10]
+     +19.5  lane       u_lane0/a_rot_q[23]       -> u_lane0/prod_re_q[1][15]
+     +19.7  evaluator  u_group_eval/sinr_a2_q[5] -> u_group_eval/scaled_a_q[12]
+     +19.9  evaluator  u_group_eval/sinr_c2_q[5] -> u_group_eval/scaled_c_q[14]
+     +20.0  evaluator  u_group_eval/sinr_a2_q[8] -> u_group_eval/scaled_a_q[8]
+     +20.1  evaluator  u_group_eval/sinr_a2_q[8] -> u_group_eval/scaled_a_q[14]
+     +20.2  lane       u_lane1/square_q[15]      -> u_lane1/scale_low_q[38]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst (ps)
+     - Path
+     - What limits it, and the next fix
+   * - Control
+     - +16.7
+     - ``u_seq/pair_a_q`` to ``u_seq/lane_delta``
+     - The recovery stage, which raises threshold voltages until each path
+       keeps 10 ps on the global routes; routing gave some back. Next: none
+       needed; 51 endpoints are under 25 ps.
+   * - Evaluator
+     - +17.6
+     - ``sinr_a2_q`` to ``scaled_a_q``, the SINR scaling product
+     - As above, at 833 ps. Next: none needed; a pipeline stage in the
+       product would split the path but changes the schedule, and no
+       report calls for it.
+   * - Lane
+     - +19.5
+     - ``a_rot_q`` to ``prod_re_q``, the complex product
+     - As above. Next: none needed.
+   * - Ranker
+     - +26.4
+     - ``g_stage[5].entry`` to the stage's entry gate (ENA)
+     - The 26-bit compare into a gate whose clock comes early. Next: none
+       needed.
+   * - Register file
+     - +33.2
+     - ``u_seq/element_pair_q`` to ``u_lane0/operand_a_q``
+     - The address fan-out and the multiplexer; the read net is 28.55 um.
+       Next: none needed at N = 16.
+   * - SRAM (estimate)
+     - +36.6
+     - ``u_fetch/read_k_q`` to a report table's address
+     - The typical-only view, derated by 1.4 at SS. Next: none until a real
+       SRAM view is known.
+   * - Ports
+     - +74.7
+     - ``res_tready`` to ``u_res_tx/beat_q``
+     - The 400 ps input budget of the 833 ps cycle. Next: none needed.
+   * - Clock crossing
+     - +109.5
+     - ``u_rpt_table/active_q`` to ``u_csr/rdata_q``
+     - A status level into the ``clk_cfg`` register block. Next: none needed.
+
+Hold at FF
+~~~~~~~~~~
+
+.. code-block:: text
+
+   hold func FF: 10 worst endpoints (ps)
+     +6.3  ports          cfg_wdata[31]  -> u_csr/write_data_q[31]
+     +6.6  SRAM           u_rpt_table/sweep_data_q[15] -> u_rpt_table/u_sram0/u_macro/wd_in[15]
+     +7.7  SRAM           u_rpt_table/sweep_data_q[0]  -> u_rpt_table/u_sram0/u_macro/wd_in[0]
+     +8.4  ports          rpt_tdata[11]  -> u_rpt_ingest/beat_fields_q[3]
+     +8.6  SRAM           u_rpt_table/sweep_data_q[7]  -> u_rpt_table/u_sram0/u_macro/wd_in[7]
+     +8.7  register file  u_beam_rf/g_slice[22].g_word[7].storage_q[4] -> u_beam_rf/g_slice[22].g_word[5].storage_q[5] SI
+     +9.0  SRAM           u_rpt_table/sweep_data_q[5]  -> u_rpt_table/u_sram0/u_macro/wd_in[5]
+     +9.4  ports          scan_in[5]     -> u_group_eval/out_score[2] SI
+     +9.6  lane           u_lane1/d_re_q[0][1] -> u_lane1/a_rot_q[3] SI
+     +9.6  register file  u_beam_rf/g_slice[9].g_word[5].storage_q[4] -> u_beam_rf/g_slice[17].g_word[4].storage_q[4] SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst (ps)
+     - What limits it, and the next fix
+   * - Ports
+     - +6.3
+     - Inputs with a hold budget of 0 ps against the mean clock arrival. The
+       ECO stage's margin of 6 ps binds. Next: none needed.
+   * - SRAM (estimate)
+     - +6.6
+     - The report table's copy sweep into an SRAM, against the typical-only
+       view's 50 ps hold sped up by 0.78 at FF. Next: none until a real SRAM
+       view is known.
+   * - Register file
+     - +8.7
+     - Scan hops between word gates' group copies.
+   * - Lane
+     - +9.6
+     - A scan hop inside a lane.
+   * - Evaluator
+     - +9.8
+     - A scan hop inside the evaluator.
+   * - Ranker
+     - +10.2
+     - A scan hop in the result transmitter's group registers.
+   * - Control
+     - +12.1
+     - A scan hop in the fetch's beam register.
+   * - Clock crossing
+     - +15.5
+     - The SINR table copy from ``u_csr`` (``clk_cfg``) into the fetch.
