@@ -270,3 +270,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 86 gcell edges one track over the adjusted capacity; 0 after detailed route
      - 0
      - 43,396 placed cells, 7,435 um2, 8.376 mW own cells
+   * - `Timed scan capture <scan_capture.rst>`_, both grades
+     - 970944a, 29ef201
+     - gate-level simulation with SDF
+     -
+     -
+     -
+     -
+     -
+     - 0 mismatches, 0 timing-check violations at SS and FF
