@@ -6,7 +6,8 @@ part in it. Each finding below gives the failing case, its severity, what we
 changed, and the test or run that covers it. Bench runs are named by their
 ``+test`` value. The first review's findings are R1 to R11, the second's
 S1 to S6. The change of the clock plan for release 1.2 (plan, Clock gating)
-got a review of its own, T1 to T6.
+got a review of its own, T1 to T6, and the 1.2 GHz grade's section of the
+plan (plan, Speed grade 1.2 GHz) one more, U1 to U4.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,43 @@ got a review of its own, T1 to T6.
      - ``random``: register writes between and during sets, every result
        checked against the model; ``cfg_reset``; sign-off ``crossings`` and
        ``slack``.
+   * - U1
+     - The register-file read's budget at 833.3 ps is about 656 ps, while
+       the plan's split (320 ps of fan-out and 420 ps of multiplexer) needs
+       740 ps before any wire: the 1.0 GHz margin of 106 ps becomes
+       -60.7 ps.
+     - high
+     - The plan states that the split came from an early 1.0 GHz layout,
+       gives the grade's measured read, and names the RTL step that would
+       have followed a miss (address copies for each row of slices, with a
+       review).
+     - Sign-off ``slack`` on the grade's layout (register-file group
+       +33.2 ps at SS, ``runs/worst_paths.rst``); ``check-rf-wire``
+       (28.55 um).
+   * - U2
+     - "Only threshold voltage and sizing differ" was unsupported: the
+       released layout's worst lane path, taken to 833.3 ps, reads
+       -127.7 ps.
+     - medium
+     - The plan gives the evidence: the class map of the released layout at
+       1.2 GHz (every class 90 to 147 ps short, from the recovery's
+       margin), synthesis at 833.3 ps (+52 ps) and the signed-off layout.
+     - ``make path-classes GRADE=1g2`` on release 1.2's layout; the grade's
+       sign-off (+16.7 ps at SS, 2.26 percent SLVT by ``check-slvt``).
+   * - U3
+     - 0.8333 and 1.6667 ns are not exactly 2:1, so a timer given both would
+       see the edges 0.1 ps apart.
+     - low
+     - The constraints give 833.3 and 1666.6 ps, exactly 2:1; the plan says
+       the table's figures are rounded and 1666.6 ps is within the limit.
+     - Sign-off ``sdc`` (periods no easier than the limits) and ``slack``
+       on the grade's layout.
+   * - U4
+     - Ports that drive clock-gate enables keep only about 250 ps of the
+       433 ps that the plan gave every port at 1.2 GHz, shared by the gate's
+       copies.
+     - low
+     - The plan states the budget of a port-driven enable. Sign-off times
+       every port to every enable pin.
+     - Sign-off ``slack`` and ``constrained`` on the grade's layout (gate
+       enables +26.4 ps at SS, ports +74.7 ps).

@@ -799,8 +799,9 @@ stays the default build.
 
 ``clk_cfg`` stays half of ``clk_core``, from the same PLL with aligned
 edges, so every crossing is still the 2:1 synchronous one of Clocks and modes.
-The constraints give the two clocks 833.3 and 1666.6 ps, so that the edges
-stay aligned in the timer. The SRAM power assumption scales with the clock:
+The periods in the table are rounded. The constraints give the two clocks
+833.3 and 1666.6 ps, exactly 2:1, so that the edges stay aligned in the
+timer; 1666.6 ps is within the limit of 1.6667 ns. The SRAM power assumption scales with the clock:
 4.8 mW per fakeram_256x128 and 1.8 mW per fakeram7_256x32, for the power
 figure and the IR-drop analysis.
 
@@ -812,7 +813,9 @@ mode, SLVT at most 25 percent of cells, signals on M1 to M7, static IR drop at
 most 2 percent per rail, at most 100,000 cells, at most 600 cycles per set at
 n = 12, the die area of the frozen outline, and the one-cycle register-file
 read with its net under 60 um. The grade's limits are the 1.0 GHz limits with
-the two periods and the two SRAM figures changed, and nothing else.
+the two periods and the two SRAM figures changed, and nothing else. The
+static IR drop rises with the clock: 6.7 mV at 1.0 GHz and 8.0 mV
+(1.27 percent) at 1.2 GHz, against 12.6 mV.
 
 The budgets shrink by the 166.7 ps of the period, and the port budgets,
 being absolute, take it all from the block's side:
@@ -822,9 +825,26 @@ being absolute, take it all from the block's side:
 - The report stream has 383 ps from the port to its first register, and the
   command and result ports 433 ps. Each is still registered directly.
 - The AXI4-Lite port has 567 ps on each side.
+- A port that drives a clock gate's enable (``res_tready`` and the AXI4-Lite
+  valids, see Clock gating) has its budget less the gate's lead and the
+  gate's setup, about 250 ps at SS, and the copies of that gate share it.
+  Sign-off times every port to every enable pin.
 
-The grade uses the same RTL, schedule and cycle counts. Only the layout's
-threshold-voltage mix and sizing differ: synthesis and repair work to the
+The split of the register-file read in Budgets (about 320 ps of address
+fan-out and 420 ps of multiplexer) was measured on an early 1.0 GHz layout
+and does not fit 650 ps. The grade's read meets on threshold voltage and
+sizing alone, with the file placed as in the 1.0 GHz grade: +33.2 ps at SS
+on the signed-off layout, with a read net of 28.55 um (run records, the
+1.2 GHz grade). Had it missed, the next step would have been an RTL change
+that keeps the read at one cycle, such as a copy of the element-pair address
+registers for each row of slices, with a review of its own.
+
+The grade uses the same RTL, schedule and cycle counts. Release 1.2's layout
+timed at 1.2 GHz missed by 90 to 147 ps in every path class alike, because
+its recovery had left every path about 10 ps at 1.0 GHz. Synthesis at
+833.3 ps met with +52 ps before wires, and the signed-off layout has +16.7 ps
+at SS with 2.26 percent SLVT. Only the layout's threshold-voltage mix and
+sizing differ: synthesis and repair work to the
 shorter period, and the recovery stage keeps its margin on the grade's own
 routes. The grade's settings are the 1.0 GHz settings with a short file of
 its own appended (``flow/grade_1g2.tcl``), chosen by ``make GRADE=1g2``. Both
