@@ -227,7 +227,7 @@ plan (plan, Speed grade 1.2 GHz) one more, U1 to U4.
        -127.7 ps.
      - medium
      - The plan gives the evidence: the class map of the released layout at
-       1.2 GHz (every class 90 to 147 ps short, from the recovery's
+       1.2 GHz (the main classes 89 to 147 ps short, from the recovery's
        margin), synthesis at 833.3 ps (+52 ps) and the signed-off layout.
      - ``make path-classes GRADE=1g2`` on release 1.2's layout; the grade's
        sign-off (+16.7 ps at SS, 2.26 percent SLVT by ``check-slvt``).

@@ -840,7 +840,7 @@ that keeps the read at one cycle, such as a copy of the element-pair address
 registers for each row of slices, with a review of its own.
 
 The grade uses the same RTL, schedule and cycle counts. Release 1.2's layout
-timed at 1.2 GHz missed by 90 to 147 ps in every path class alike, because
+timed at 1.2 GHz missed by 89 to 147 ps in each of its main path classes, because
 its recovery had left every path about 10 ps at 1.0 GHz. Synthesis at
 833.3 ps met with +52 ps before wires, and the signed-off layout has +16.7 ps
 at SS with 2.26 percent SLVT. Only the layout's threshold-voltage mix and
