@@ -6,7 +6,8 @@ each carrier. The ports, registers and transfer rules are in the interface
 notes. The hand-off views are built by ``make views`` (see the README).
 The figures below come from the eighth sign-off, ``signoff run --record``
 on the layout of commit cd729ba, which gave SIGNOFF PASS (28 checks passed,
-none failed), and release 1.2 rebuilt that layout.
+none failed), and releases 1.2 and 1.3 rebuilt that layout for the 1.0 GHz
+grade. The 1.2 GHz grade has a section of its own below.
 
 Outline and pins
 ----------------

@@ -279,3 +279,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      -
      -
      - 0 mismatches, 0 timing-check violations at SS and FF
+   * - `Release 1.3 <release_1.3.rst>`_, make signoff and the release runs of both grades
+     - 3b08c9c
+     - whole sign-off, release bars, views read back, both grades
+     - +20.2 and +16.7 (sign-off)
+     - 0
+     - +4.8 and +6.3 (sign-off)
+     - 0 after detailed route
+     - 0
+     - 39,705 and 43,396 placed cells
