@@ -288,3 +288,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 39,705 and 43,396 placed cells
+   * - `1.2 GHz grade <grade_1g2.rst>`_, t7 (global-route adjustment 20 percent on M2, M4, M6), taken back
+     - ee02754 with the change
+     - GDS
+     - +11.0 (flow)
+     - 0
+     - +8.4 (flow)
+     - 32 and 38 gcell edges one track over the adjusted capacity
+     - 0
+     - a new tightest area at 104 percent by the south pins

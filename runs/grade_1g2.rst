@@ -174,12 +174,23 @@ with free tracks (``GRT-9010``), the tightest area at 99 to 102 percent of
 what detailed routing can fill, all of it along the lanes' east edge
 (x = 136 to 140 um). The 1.0 GHz grade's flow has the same pattern with 36
 and 59 edges. Detailed routing then ends with 0 violations in both grades.
-Two tries did not clear it: more rounds of the global router stop at the
-same point, because it ends once every edge over the adjusted capacity has
-free tracks; and lane fences at 50 percent density in place of 60 moved the
-crowding to their new east edge and raised it to 141 edges. So the grade
-starts detailed routing with this residual overflow, as the 1.0 GHz grade
-always has.
+Three tries did not clear it:
+
+- More rounds of the global router stop at the same point, because it ends
+  once every edge over the adjusted capacity has free tracks.
+- Lane fences at 50 percent density in place of 60 moved the crowding to
+  their new east edge and raised it to 141 edges.
+- An adjustment of 20 percent in place of 25 on M2, M4 and M6 from global
+  routing on (run t7, placement unchanged) left 32 edges after global
+  routing and 38 after the recovery's, and a new tightest area by the
+  south edge's pins at 104 percent of what detailed routing can fill
+  (0.2 percent of the die above 100 percent). Detailed routing again had no
+  violation. The change was taken back.
+
+So the grade starts detailed routing with this residual overflow, as the
+1.0 GHz grade always has, and the aim of starting it with none is not met.
+The best figure is r3's: 86 edges after global routing and 97 after the
+recovery's, each one track over, none short of real tracks.
 
 A tree without the builder's copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
