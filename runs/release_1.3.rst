@@ -89,6 +89,7 @@ structure, design, LVS, crossings, equivalence, routing, macros,
 parasitics, electrical, corners, power, RTL match, IR drop, exceptions,
 constraints, SDC, bench, coverage, mutants, goals).
 
-Not run: CI's own run of ``.ci/run`` on this commit is its landing's; a
-clean clone of commit 5e92c19 ran it here with an empty home folder: 8
-passed, 0 failed, 609 s of steps, the 1.2 GHz grade's step 178 s.
+CI's own run of ``.ci/run`` comes with the landing. A clean clone of commit
+0e4af02 ran it here with an empty home folder: 8 passed, 0 failed, 611 s of
+steps, of them 197 s for the 1.2 GHz grade's step (its bench at 0.8333 ns,
+its layout to global placement and its early sign-off).
