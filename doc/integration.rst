@@ -229,6 +229,17 @@ Software
 
 After a core reset the block runs on its default SINR table and control
 settings. Software that uses others writes them again after every core reset.
+
+Release 1.4 adds ``CORR_LIMIT`` (interface notes). Its reset value 0x1FFF
+cuts no group, and that is the software's default: the block then scores as
+release 1.3 does. A scheduler that wants the rule writes its limit, for
+example 0x0800 for a squared correlation of 0.5. After a core reset the
+core's limit returns to 0x1FFF while the register still reads the written
+value, and after a control reset alone the next write to ``CTRL``, a SINR
+entry or ``CORR_LIMIT`` sends 0x1FFF to the core unless the limit is written
+again. Software that uses a limit therefore writes it after every reset of
+either domain, together with its SINR table. The release 1.3 layouts have
+no limit.
 The codebook keeps its contents over a core reset. It must be loaded with
 elements of norm 5525, as the standard codebook of the plan, because the
 correlation scaling assumes that norm.

@@ -221,6 +221,20 @@ with ``res_tlast`` on the eighth.
      - ``tag``
      - Tag of the command
 
+A group in which the squared correlation corr of any pair of its members is
+greater than ``CORR_LIMIT`` gets score 0. A pair (a, c) is compared with its
+own corr, a triple with the corr of each of its three pairs (a, b), (a, c)
+and (b, c), and a corr equal to the limit passes. The score of 0 takes the
+group's place in the ranking like any other score, so ties among groups of
+score 0 go to the lower group index, and the beats of the reply keep their
+format. Limit 0 cuts every group with a nonzero corr. The reset value 0x1FFF
+equals the largest corr that the lanes give (8191), and a corr equal to the
+limit passes, so with it every score is as without the limit. Each set uses the limit of the core's settings copy when its fetch
+starts, as it does the SINR table: the core takes a settings transfer only
+when no set is being fetched, so every group of a set is judged against one
+limit, and a write taken while a set is evaluated applies from the next set
+on. Release 1.3 and earlier have no limit, and answer 0x014 with SLVERR.
+
 For the pair of candidates (a, c) the members are ``ue[a]`` and ``ue[c]``.
 For the triple (a, b, c) they are ``ue[a]``, ``ue[b]`` and ``ue[c]``, with
 a < b < c. In an error reply only ``error``, ``position`` and ``tag`` are
@@ -240,8 +254,8 @@ when both ``cfg_awvalid`` and ``cfg_wvalid`` have been seen high: the slave
 then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle, two
 ``clk_cfg`` cycles after it first sees both. ``cfg_arready`` rises one cycle
 after ``cfg_arvalid`` is seen, and ``cfg_rvalid`` one cycle later. A write to
-``CTRL``, ``SINRc`` or ``CB_DATA7`` that was held off while the core was closed
-or initializing is taken at the first ``clk_cfg`` edge after the first
+``CTRL``, ``SINRc``, ``CORR_LIMIT`` or ``CB_DATA7`` that was held off while
+the core was closed or initializing is taken at the first ``clk_cfg`` edge after the first
 ``clk_core`` edge at which ``rpt_tready`` and ``cmd_ready`` are high again, or
 two ``clk_cfg`` cycles after both valids were first seen if that is later.
 Address bits 1:0 are ignored. The response is OKAY (0) or SLVERR (2).
@@ -285,6 +299,12 @@ nothing. A read with SLVERR returns 0.
      - RW
      - 0
      - bits 7:0 the beam index that the next commit writes
+   * - 0x014
+     - ``CORR_LIMIT``
+     - RW, core
+     - 0x0000_1FFF
+     - bits 12:0 the pair-correlation limit, a squared correlation in
+       unsigned Q1.12. Other bits read 0. Release 1.4 and later only.
    * - 0x020 + 4k, k = 0 to 7
      - ``CB_DATA0`` to ``CB_DATA7``
      - RW, ``CB_DATA7`` core
@@ -301,10 +321,10 @@ nothing. A read with SLVERR returns 0.
 ``SETTINGS_BUSY`` and ``CB_BUSY`` are 1 while a transfer to the core is in
 progress. ``ACTIVE_TABLE`` is the report table that new sets read.
 
-Registers marked core reach the core. Every write to ``CTRL`` or to any
-``SINRc`` copies the whole settings group (``CTRL`` and the sixteen SINR
-entries) to the core's own copy, and the B response is sent when the core has
-taken it. The core loads the settings only when no set is being fetched, so
+Registers marked core reach the core. Every write to ``CTRL``, to any
+``SINRc`` or to ``CORR_LIMIT`` copies the whole settings group (``CTRL``, the
+sixteen SINR entries and ``CORR_LIMIT``) to the core's own copy, and the B
+response is sent when the core has taken it. The core loads the settings only when no set is being fetched, so
 every set maps each CQI with one table. A write to ``CB_DATA7`` stores the
 word and commits the staged beam:
 ``CB_DATA0`` to ``CB_DATA7`` (256 bits, elements 0 to 15) are written to beam
@@ -379,8 +399,8 @@ Requests that meet
    * - Two reports for one UE in one epoch
      - The later one is kept.
    * - AXI4-Lite access to the core during a core reset
-     - Writes to ``CTRL``, ``SINRc`` and ``CB_DATA7`` are not accepted while
-       the core is closed, in reset or initializing. A write accepted before
+     - Writes to ``CTRL``, ``SINRc``, ``CORR_LIMIT`` and ``CB_DATA7`` are
+       not accepted while the core is closed, in reset or initializing. A write accepted before
        the core closed and cut by the reset ends with SLVERR. The settings or
        the beam then hold either the old or the new value, never a mix (the
        core's settings return to their defaults with the reset in any case).
@@ -392,6 +412,14 @@ Requests that meet
        already accepted complete.
    * - Swap and the start of a fetch in the same cycle
      - The set reads the new active table.
+   * - Settings transfer and the start of a fetch in the same cycle
+     - The set maps its CQIs with the new SINR table and uses the new
+       ``CORR_LIMIT``.
+   * - ``CORR_LIMIT`` write against the sets in flight
+     - A set whose fetch started before the core took the write keeps the
+       old limit for all its groups, and every later set uses the new one.
+       A set whose command was accepted before the B response may use
+       either, never a mix.
 
 Resets
 ------
@@ -436,11 +464,13 @@ core was still answering has returned to idle.
 A write is cut by a core reset when the core had not taken its request by the
 cycle in which the core closed. If the core's acknowledge and the close are
 seen in the same cycle, the response is OKAY. After an SLVERR the register
-block keeps the written value in ``CB_DATA7``, ``CTRL`` or ``SINRc``.
+block keeps the written value in ``CB_DATA7``, ``CTRL``, ``SINRc`` or
+``CORR_LIMIT``.
 
-After a core reset the register block keeps its ``CTRL`` and SINR values while
-the core's copy returns to the defaults, so a read-back can differ from what
-the core uses. Nothing is sent again by itself: software writes ``CTRL`` or
-one SINR entry to copy the whole group again. After a ``clk_cfg`` reset the
-next write to ``CTRL`` or a SINR entry copies the whole group, including the
-entries that the reset returned to their defaults.
+After a core reset the register block keeps its ``CTRL``, SINR and
+``CORR_LIMIT`` values while the core's copy returns to the defaults, so a
+read-back can differ from what the core uses. Nothing is sent again by
+itself: software writes ``CTRL``, one SINR entry or ``CORR_LIMIT`` to copy
+the whole group again. After a ``clk_cfg`` reset the next write to any of
+them copies the whole group, including the entries that the reset returned to
+their defaults.

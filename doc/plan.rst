@@ -861,3 +861,64 @@ gate with more than 64 flops before the tree is built, one copy for each
 group of about 64 flops cut by location, and the builder then builds a
 compact branch under each copy (run records, the 1.2 GHz grade). The
 1.0 GHz grade leaves the copies to the builder, as released.
+
+Pair-correlation limit
+----------------------
+
+Release 1.4 adds the register ``CORR_LIMIT`` and its score rule (interface
+notes, Control registers and Result stream) to both grades as a functional
+ECO. The release 1.3 RTL, bench and layout scripts stay as they are, so that
+``make`` still builds each grade's release 1.3 layout. The change is a patch
+that ``make`` applies to a copy of the sources (``eco/``), and the ECO script
+changes each grade's routed release 1.3 database to the patched netlist.
+
+The limit takes the settings path of the SINR table:
+
+- The register block holds ``CORR_LIMIT`` in 13 flops behind a clock gate of
+  their own, as each SINR entry has. Address 0x014 joins the settings group,
+  so a write to it raises the settings request and waits for the core's
+  acknowledge.
+- The core's settings copy gets 13 flops on the gate that loads the SINR
+  table, so it changes only when no set is being fetched.
+- The fetch unit keeps a per-set copy in 13 flops on the gate of the set's
+  command registers, loaded in the cycle a fetch starts. A transfer taken in
+  that same cycle is loaded directly from the request, because the settings
+  copy is written one cycle later and the set maps its CQIs with the new
+  table. A transfer taken while the set is evaluated therefore changes only
+  the settings copy, and the next set.
+
+The compare sits in the evaluator's stage 2, beside the member factors. It
+reads the three stage-1 correlation flops and the per-set limit, and one flop
+holds the result: ``corr_ac > limit`` for a pair, and the same for any of
+``corr_ab``, ``corr_ac`` and ``corr_bc`` for a triple. The result passes
+stages 3 and 4 in one flop each, beside the group's tag, and at stage 5 it
+clears the three member rates as ``gre_log2`` loads them. FRAC and the
+exponent give no rate for a cleared member, so the sum of the three, the
+group score, is 0. The product stage and the sum of the rates keep their
+paths. No cycle is added, so a set still takes 392 cycles at n = 12.
+
+The timing of the change, at SS, from the release 1.3 layouts:
+
+- Compare: from the correlation flops and the per-set limit, three 13-bit
+  magnitude compares and an OR of four inputs, about 8 gate levels or
+  300 ps, against 1000 and 833 ps. The per-set limit is static through a
+  set. The correlation flops also start the member factors (+32.0 ps at
+  1.0 GHz, +38.5 ps at 1.2 GHz), which see one more gate input each.
+- Rates: the clear adds one two-input gate, about 22 ps, in front of each
+  rate flop, whose paths have +415 ps (1.0 GHz) and +296 ps (1.2 GHz). The
+  sum of the rates into the score, with +21.6 and +20.5 ps, is not touched.
+  Clearing the sum instead would have left about 1 ps there.
+- Register block: the write decode gets one more settings address, and the
+  read multiplexer one more word, on paths with +299 and +110 ps, which
+  also carry ``STATUS.ACTIVE_TABLE`` from the core.
+- Settings copy: the per-set copy's select has about 295 ps, and the copy
+  itself has more than 600 ps.
+
+Size: 42 flops (13 in the register block, 26 in the fetch unit, 3 in the
+evaluator), one clock gate (the patched RTL holds 94) and about 250 gates
+of logic. The new flops are
+scan flops on the chain of their clock nearest to them, so the clk_cfg
+chain grows by 13 and the core chains near the fetch unit and the evaluator
+by the rest: the chains are no longer within one flop of each other. The
+chain lengths of each ECO layout are in the run record of the change. The targets of the ECO, derived from these
+figures, are in the run record of the change.
