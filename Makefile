@@ -12,6 +12,7 @@ include flow/flow.mk
 -include scripts/breakdown.mk
 -include scripts/idle.mk
 -include scripts/scan_capture.mk
+-include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -27,17 +28,18 @@ help:
 	@echo "make views      hand-off views: GDS, LEF, netlist, SPEF at SS and FF, a Liberty model and an SDC for each mode and corner"
 	@echo "make views-check  reads every hand-off view back as the SoC will, against the routed DEF and the sign-off run"
 	@echo "make signoff    everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
+	@echo "make eco-flow   the release 1.4 ECO on the grade's routed layout (eco-signoff: its sign-off and checks)"
 
 # CI
 test: ci
 
-ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade
+ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade eco-ci
 
 # The 1.2 GHz grade in CI: its bench at its own period, its synthesis and its
 # layout to global placement with the flow's checks and the early sign-off.
 .PHONY: ci-grade ci-grade-signoff
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1g2 ci-grade-signoff flow-ci ci-early
+	$(MAKE) --no-print-directory GRADE=1g2 ci-grade-signoff flow-ci ci-early eco-ci
 
 ci-grade-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci$(grade_tag)
@@ -50,8 +52,8 @@ ci-early: $(FLOW_BUILD)/place_gp.odb
 
 # SIGN-OFF
 # The 1.2 GHz grade also holds its views to the 1.0 GHz grade's, which must
-# be built first.
-signoff: flow views own-checks signoff-run views-check $(if $(grade_tag),check-grades)
+# be built first. The ECO of release 1.4 follows on the grade's layout.
+signoff: flow views own-checks signoff-run views-check $(if $(grade_tag),check-grades) eco-signoff
 
 # The IR-drop feed points follow the routed M7 straps; regenerate after a
 # change of the power grid and commit the result.

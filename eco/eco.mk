@@ -1,0 +1,124 @@
+# FUNCTIONAL ECO: PAIR-CORRELATION LIMIT
+# The frozen design's RTL, bench and layout scripts stay as they are. The
+# patches below are applied to a copy, the copy is synthesized, and the
+# ECO script changes each grade's routed release 1.3 database.
+ECO_NAME := corr_limit
+ECO_PATCHES := eco/corr_limit_rtl.patch eco/corr_limit_bench.patch
+ECO_SOURCES := rtl model tb tests
+ECO_SRC := build/eco/src
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_SYNTH_DIR := build/synth_eco$(grade_tag)
+ECO_BUILD := build/flow_eco$(grade_tag)
+ECO_CHECKS_BUILD := build/checks_eco$(grade_tag)
+ECO_SIGNOFF_NAME := gre$(grade_tag)_eco
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_SIGNOFF_NAME).toml
+ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
+
+.PHONY: eco-source eco-synth eco-flow eco-views eco-own-checks eco-signoff-run eco-views-check eco-signoff eco-ci
+
+# PATCHED SOURCES
+# The copy is made again when a patch or a copied file changes. Each patch
+# must apply without fuzz or offset drift, or the build stops.
+$(ECO_SRC)/inputs.sha256: tools-always
+	@mkdir -p $(@D)
+	@{ cat $(ECO_PATCHES); find $(ECO_SOURCES) -type f | sort | xargs sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $@
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	  if grep -qE 'offset|fuzz|FAILED|rej' $(ECO_SRC)/patch.log; then \
+	    cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+	touch $@
+
+eco-source: $(ECO_SRC)/applied
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the grade's own netlist. This netlist is
+# the reference of the equivalence check and the source of the ECO's logic.
+eco-synth: $(ECO_SYNTH_DIR)/gre_synth.v
+
+# GATE-LEVEL CHANGE
+# The registers that the patch changes get their cones from the patched
+# netlist, and the description adds the few edits that are smaller by hand.
+ECO_CHANGE := $(ECO_BUILD)/eco_change.tcl
+ECO_STAMPS := $(ECO_BUILD)/stamps
+eco_stamp = $(addprefix $(ECO_STAMPS)/,$(addsuffix .hash,$(1)))
+
+$(ECO_STAMPS)/%.hash: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/gre_synth.v: $(ECO_SRC)/applied FORCE
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+$(ECO_CHANGE): $(call eco_stamp,scripts/eco_cones.py eco/$(ECO_NAME).eco $(SYNTH_DIR)/gre_synth.v $(ECO_SYNTH_DIR)/gre_synth.v $(FLOW_BUILD)/final.v)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --base $(SYNTH_DIR)/gre_synth.v --patched $(ECO_SYNTH_DIR)/gre_synth.v --routed $(FLOW_BUILD)/final.v \
+	  --description eco/$(ECO_NAME).eco --prefix eco_$(ECO_NAME)_ --out $@
+
+# ECO ON THE ROUTED DATABASE
+# The start is the grade's routed release 1.3 database as make builds it.
+eco_run = mkdir -p $(ECO_BUILD)/logs && FLOW_BUILD=$(ECO_BUILD) ECO_CHANGE=$(ECO_CHANGE) ECO_NAME=$(ECO_NAME) \
+  $(PNR) -no_init -no_splash -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
+  || { tail -n 30 $(ECO_BUILD)/logs/$(2).log; echo "see $(ECO_BUILD)/logs/$(2).log"; exit 1; }
+
+$(ECO_BUILD)/start.odb: $(call eco_stamp,$(FLOW_BUILD)/final.odb)
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.def $(ECO_BUILD)/start.def
+	cp $(FLOW_BUILD)/final.odb $@
+
+$(ECO_BUILD)/eco.odb: $(call eco_stamp,flow/eco_function.tcl flow/scan_lib.tcl $(FLOW_COMMON) $(ECO_CHANGE) $(ECO_BUILD)/start.odb) \
+    $(call flow_sections,REGIONS ROUTING SCAN TIMING_REPAIR ECO FINISH)
+	$(call eco_run,flow/eco_function.tcl,eco_function)
+
+$(ECO_BUILD)/final.odb: $(call eco_stamp,flow/final.tcl $(FLOW_COMMON) $(ECO_BUILD)/eco.odb) $(call flow_sections,FINISH)
+	rm -rf $(ECO_BUILD)/views
+	$(call eco_run,flow/final.tcl,final)
+
+# Views, pictures and checks of the ECO layout reuse the flow's rules on the
+# ECO folder, with its database taken as built.
+eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(ECO_BUILD) \
+  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/eco.odb
+
+eco-flow: $(ECO_BUILD)/final.odb
+	$(eco_make) $(ECO_BUILD)/gre.gds $(ECO_BUILD)/gre_final.png $(ECO_BUILD)/gre_final_cells.png
+
+eco-views: $(ECO_BUILD)/final.odb
+	$(eco_make) views
+
+# The project's own checks on the ECO layout, with the patched RTL where a
+# check reads RTL and the patched netlist as the scan capture's reference.
+eco_check_make = $(eco_make) CHECKS_BUILD=$(ECO_CHECKS_BUILD) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+  RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+eco-own-checks: $(ECO_BUILD)/final.odb
+	$(eco_check_make) own-checks
+
+eco-views-check: $(ECO_BUILD)/final.odb
+	$(eco_check_make) VIEWS_CHECK_DIR=build/views_check_eco$(grade_tag) views-check
+
+# The ECO layout keeps the release 1.3 layout's size, pins and macro places.
+eco-check-pins: $(ECO_BUILD)/final.odb
+	$(eco_check_make) check-grades grade_lefs="$(FLOW_BUILD)/views/gre.lef $(ECO_BUILD)/views/gre.lef" \
+	  grade_defs="$(FLOW_BUILD)/final.def $(ECO_BUILD)/final.def"
+
+eco-signoff-run: $(ECO_SRC)/applied
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+
+# The ECO's sign-off: the grade's release 1.3 layout first, then the ECO.
+eco-signoff: flow views eco-flow eco-views eco-own-checks eco-signoff-run eco-views-check eco-check-pins
+
+# CI: the patched bench with the lock and the design's checks.
+eco-ci: $(ECO_SRC)/applied
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_eco$(grade_tag)
