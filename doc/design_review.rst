@@ -7,7 +7,9 @@ changed, and the test or run that covers it. Bench runs are named by their
 ``+test`` value. The first review's findings are R1 to R11, the second's
 S1 to S6. The change of the clock plan for release 1.2 (plan, Clock gating)
 got a review of its own, T1 to T6, and the 1.2 GHz grade's section of the
-plan (plan, Speed grade 1.2 GHz) one more, U1 to U4.
+plan (plan, Speed grade 1.2 GHz) one more, U1 to U4. The functional ECO of
+release 1.4 (plan, Pair-correlation limit) was reviewed with its RTL patch,
+V1 to V6.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +250,53 @@ plan (plan, Speed grade 1.2 GHz) one more, U1 to U4.
        every port to every enable pin.
      - Sign-off ``slack`` and ``constrained`` on the grade's layout (gate
        enables +26.4 ps at SS, ports +74.7 ps).
+   * - V1
+     - The ECO's build named a bench patch that was not there yet, so
+       ``make eco-source`` stopped; the release 1.3 bench on the patched RTL
+       fails ``range``, ``cfg_reset``, ``random`` and ``write_timing`` with
+       "read of unmapped 0x014", and the model had no limit.
+     - high
+     - The bench patch gives the model the limit, the monitor the register
+       (RW, 0x1FFF, in the settings group), and adds the limit's own tests.
+       The locked test tasks run unchanged in the patched bench.
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` on the ECO
+       configurations; the new tests BENCH_TESTS.
+   * - V2
+     - Clearing the score after the sum of the rates leaves about 1 ps of
+       setup (an AND2 of 21 to 23 ps on +21.6 and +20.5 ps), while the
+       ECO's goals allow no resized cell; the first ECO layouts missed by
+       12.7 ps (1.0 GHz) and 7.8 ps (1.2 GHz) there.
+     - medium
+     - The rates are cleared instead, one stage earlier, on paths with +415
+       and +296 ps; the sum keeps its path.
+     - ECO sign-off ``slack`` on both grades; ``runs/eco_corr_limit.rst``.
+   * - V3
+     - The new flops join the nearest chains, so the chains are no longer
+       within one flop of each other (the clk_cfg chain grows by 13).
+     - medium
+     - The plan states it and the run record gives each ECO layout's chain
+       lengths; the shift check reads them from the ECO's chain report.
+     - ``check-scan-shift`` and ``check-scan-capture`` on both ECO layouts.
+   * - V4
+     - Figures of the plan's section: 39 flops (43, then 42), the compare's
+       150 ps (about 300 ps), the read multiplexer's "more than 500 ps"
+       (+299 and +110 ps with ``STATUS.ACTIVE_TABLE``), and the factor path
+       named as the product.
+     - low
+     - The section gives the measured figures and the patched RTL's 94
+       clock gates.
+     - Sign-off ``slack`` on both ECO layouts.
+   * - V5
+     - The reset value was said to be above the largest corr; it equals it
+       (8191), and every group passes only because an equal corr passes.
+     - low
+     - The interface notes say so.
+     - The limit's reset-value test in the patched bench.
+   * - V6
+     - The integration notes' Software section did not say that a core
+       reset returns the core's limit to 0x1FFF while the register reads
+       back the written value.
+     - low
+     - The section gives the default, the two resets and what software
+       writes again.
+     - The limit's core-reset test in the patched bench.

@@ -21,7 +21,8 @@ ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
 # must apply without fuzz or offset drift, or the build stops.
 $(ECO_SRC)/inputs.sha256: tools-always
 	@mkdir -p $(@D)
-	@{ cat $(ECO_PATCHES); find $(ECO_SOURCES) -type f | sort | xargs sha256sum; } | sha256sum > $@.new
+	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "$$patch is missing"; exit 1; }; done
+	@{ echo $(ECO_PATCHES); cat $(ECO_PATCHES); find $(ECO_SOURCES) -type f | sort | xargs sha256sum; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
@@ -43,6 +44,10 @@ eco-source: $(ECO_SRC)/applied
 # The same script and settings as the grade's own netlist. This netlist is
 # the reference of the equivalence check and the source of the ECO's logic.
 eco-synth: $(ECO_SYNTH_DIR)/gre_synth.v
+
+# The rules below build the ECO layout. The sub-makes that run the flow's
+# views and checks on the ECO folder leave them out.
+ifndef ECO_INNER
 
 # GATE-LEVEL CHANGE
 # The registers that the patch changes get their cones from the patched
@@ -87,9 +92,10 @@ $(ECO_BUILD)/final.odb: $(call eco_stamp,flow/final.tcl $(FLOW_COMMON) $(ECO_BUI
 	$(call eco_run,flow/final.tcl,final)
 
 # Views, pictures and checks of the ECO layout reuse the flow's rules on the
-# ECO folder, with its database taken as built.
-eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(ECO_BUILD) \
-  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/eco.odb
+# ECO folder, with its database taken as built. Make does not hand -o down to
+# the makes that a recipe starts, so these targets must not start any.
+eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(ECO_BUILD) ECO_INNER=1 \
+  FLOW_NETLIST=$(ECO_SYNTH_DIR)/gre_synth.v -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/eco.odb
 
 eco-flow: $(ECO_BUILD)/final.odb
 	$(eco_make) $(ECO_BUILD)/gre.gds $(ECO_BUILD)/gre_final.png $(ECO_BUILD)/gre_final_cells.png
@@ -102,8 +108,10 @@ eco-views: $(ECO_BUILD)/final.odb
 eco_check_make = $(eco_make) CHECKS_BUILD=$(ECO_CHECKS_BUILD) SYNTH_DIR=$(ECO_SYNTH_DIR) \
   RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
+# Each check runs in this one make, and every check runs before the verdict.
 eco-own-checks: $(ECO_BUILD)/final.odb
-	$(eco_check_make) own-checks
+	@if $(eco_check_make) -k $(OWN_CHECKS); then echo "PASS own checks"; \
+	else echo "FAIL own checks: see the lines above"; exit 1; fi
 
 eco-views-check: $(ECO_BUILD)/final.odb
 	$(eco_check_make) VIEWS_CHECK_DIR=build/views_check_eco$(grade_tag) views-check
@@ -122,3 +130,5 @@ eco-signoff: flow views eco-flow eco-views eco-own-checks eco-signoff-run eco-vi
 # CI: the patched bench with the lock and the design's checks.
 eco-ci: $(ECO_SRC)/applied
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_eco$(grade_tag)
+
+endif

@@ -2,6 +2,9 @@ source [file dirname [info script]]/lib.tcl
 source [file dirname [info script]]/scan_lib.tcl
 load_stage start propagated
 
+# Fill takes the room that the padding kept free around the file's cells.
+pad_register_file 0
+
 # The gate-level change, generated from the patched RTL's netlist
 source $::env(ECO_CHANGE)
 set eco_name $::env(ECO_NAME)
@@ -65,6 +68,24 @@ foreach inst [$block getInsts] {
 set start_masters {}
 foreach name $start_instances {
   dict set start_masters $name [[[instance $name] getMaster] getName]
+}
+
+# Standing cells must not move: each step that places is followed by a count.
+set start_places {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+proc count_moved {step} {
+  global block start_places
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "ECO: $moved standing cells moved after $step"
+  return $moved
 }
 
 # The D nets that hand-written edits keep, read before anything moves
@@ -252,6 +273,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+count_moved "placing the new cells"
 
 # CLOCKS AND SCAN ENABLE
 # A new register hangs on the clock net of the nearest register that its RTL
@@ -427,6 +449,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+count_moved "placing the gate copies and enable buffers"
 
 # SCAN CHAINS
 # Each chain is walked from its scan input through buffers to the next scan
@@ -620,15 +643,25 @@ proc eco_round {round} {
     dict set state $name [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[dict exists $start_masters [plain_name $name]]} {
       $inst setDoNotTouch 1
-      lappend standing $inst
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend standing $inst
+      }
     }
   }
+  count_moved "the start of round $round"
   if {$round == 1} {
     repair_design -max_utilization $max_utilization
+    count_moved "the design repair"
   }
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+  count_moved "setup repair in round $round"
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization {*}$hold_repair_options
+  count_moved "hold repair in round $round"
   foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 
@@ -648,6 +681,7 @@ proc eco_round {round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  count_moved "placement in round $round"
 
   set nets {}
   foreach inst $changed {
@@ -670,6 +704,7 @@ proc eco_round {round} {
   detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
   filler_placement $filler_cells
   global_connect
+  count_moved "routing in round $round"
   check_placement -verbose
   set violations [router_violations $report]
   puts "ECO round $round: [llength $changed] cells placed, [dict size $nets] nets routed, $violations router violations"

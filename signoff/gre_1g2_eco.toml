@@ -85,7 +85,13 @@ reason = "result beat bit 31 is reserved and always 0"
 [frozen]
 start = "build/flow_eco_1g2/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO: new cells go into free sites, and no standing cell moves, changes size or leaves but the dead logic"
+# The old logic that the ECO removes, as its run lists it in reports/eco_removed.rpt
+except = ["_39748_", "_39752_", "_39797_", "_39801_", "_40348_", "_63510_", "_63515_", "_63516_",
+          "_63518_", "_63519_", "_63520_", "_63522_", "_63523_", "_63524_", "_63525_", "_63526_",
+          "_63527_", "_63528_", "_63529_", "_63530_", "_63531_", "_64316_", "_64317_", "_64318_",
+          "_64319_", "_64320_", "_64322_", "_64323_", "_64327_", "_64329_", "_64411_", "_64412_",
+          "_64414_", "hold11306", "rebuffer3142"]
+reason = "a functional ECO: new cells go into free sites; the cells excepted are the write channel and read error logic, with their buffers, that the copied cones replace and nothing reads any more"
 
 [[goal]]
 figure = "cells_added"

@@ -85,7 +85,12 @@ reason = "result beat bit 31 is reserved and always 0"
 [frozen]
 start = "build/flow_eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO: new cells go into free sites, and no standing cell moves, changes size or leaves but the dead logic"
+# The old logic that the ECO removes, as its run lists it in reports/eco_removed.rpt
+except = ["_45226_", "_45228_", "_61207_", "_61210_", "_61211_", "_61212_", "_61216_", "_61217_",
+          "_61219_", "_61220_", "_61221_", "_61223_", "_61224_", "_61225_", "_61226_", "_61227_",
+          "_61228_", "_61229_", "_61987_", "_61988_", "_61989_", "_61990_", "_61991_", "_61992_",
+          "_61994_", "_61995_", "_62000_", "_62002_", "_62085_", "_62086_", "_62088_", "hold7314"]
+reason = "a functional ECO: new cells go into free sites; the cells excepted are the write channel and read error logic, with their buffers, that the copied cones replace and nothing reads any more"
 
 [[goal]]
 figure = "cells_added"
