@@ -70,7 +70,7 @@
       "+test=backpressure +seed=9",
       "+test=random +seed=10",
       "+test=codebook_replace +seed=11",
-      "+test=write_timing +seed=12"
+      "+test=write_timing +seed=12 +then=limit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,8 @@ ECO_SIGNOFF_NAME := gre$(grade_tag)_eco
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_SIGNOFF_NAME).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
 
-.PHONY: eco-source eco-synth eco-flow eco-views eco-own-checks eco-signoff-run eco-views-check eco-signoff eco-ci
+.PHONY: eco-source eco-synth eco-flow eco-views eco-own-checks eco-signoff-run eco-views-check eco-check-pins eco-signoff eco-ci \
+  eco-breakdown eco-idle-power eco-path-classes
 
 # PATCHED SOURCES
 # The copy is made again when a patch or a copied file changes. Each patch
@@ -126,6 +127,20 @@ eco-signoff-run: $(ECO_SRC)/applied
 
 # The ECO's sign-off: the grade's release 1.3 layout first, then the ECO.
 eco-signoff: flow views eco-flow eco-views eco-own-checks eco-signoff-run eco-views-check eco-check-pins
+
+# Power, area and hold buffers, power at rest, and the failing paths by class
+# of the ECO layout, from its sign-off run, beside the release 1.3 layout's.
+eco-breakdown:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) breakdown BREAKDOWN_FLOW=$(ECO_BUILD) \
+	  BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_OUT) BREAKDOWN_BUILD=build/breakdown_eco$(grade_tag)
+
+eco-idle-power:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) idle-power IDLE_FLOW=$(ECO_BUILD) \
+	  IDLE_SIGNOFF=$(ECO_SIGNOFF_OUT) IDLE_BUILD=build/idle_eco$(grade_tag)
+
+eco-path-classes:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes CLASSES_DEF=$(ECO_BUILD)/final.def \
+	  CLASSES_SIGNOFF=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=$(ECO_CHECKS_BUILD)
 
 # CI: the patched bench with the lock and the design's checks.
 eco-ci: $(ECO_SRC)/applied

@@ -277,9 +277,9 @@ count_moved "placing the new cells"
 
 # CLOCKS AND SCAN ENABLE
 # A new register hangs on the clock net of the nearest register that its RTL
-# gate also clocks, so a gate copied for the tree gives its copy's net. The
-# new gate takes the clock net of the nearest gate on its clock, and each
-# new cell takes the scan enable of its nearest neighbour of the same kind.
+# gate also clocks, so a gate copied for the tree gives its copy's net and
+# the register's clock arrives with its sibling's. The new gate takes the
+# clock net of the nearest gate on its clock.
 proc distance {first second} {
   lassign [centre $first] x1 y1
   lassign [centre $second] x2 y2
@@ -322,61 +322,8 @@ foreach name $start_instances {
 
 # The scan enable comes from the same clock sibling, whose hold on it is met
 # with the same clock arrival. Registers behind a new gate share its enable.
-# New registers get a copy of the clock gate that clocks their sibling, as
-# the tree builder copies gates, so the sibling's clock net keeps its load
-# and its arrival.
-proc driving_gate {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return ""
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return ""
-}
-
-set gate_copies {}
-proc gate_copy {gate} {
-  global gate_copies block eco_name new_cells is_new
-  set key [$gate getName]
-  if {[dict exists $gate_copies $key]} {
-    return [dict get $gate_copies $key]
-  }
-  set index [dict size $gate_copies]
-  set copy [new_instance "eco_${eco_name}_gate_$index" [[$gate getMaster] getName]]
-  foreach pin {CLK ENA SE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set net [odb::dbNet_create $block "eco_${eco_name}_gclk_$index"]
-  $net setSigType CLOCK
-  [$copy findITerm GCLK] connect $net
-  lappend new_cells $copy
-  dict set is_new [plain_name [$copy getName]] 1
-  dict set gate_copies $key $net
-  puts "ECO: copy of [plain_name $key] for new registers"
-  return $net
-}
-
 set gate_enables {}
 set enable_loads {}
-set copy_loads {}
 foreach entry [lsort -index 1 -decreasing $eco_clocks] {
   lassign $entry name kind source
   set inst [instance $name]
@@ -388,20 +335,14 @@ foreach entry [lsort -index 1 -decreasing $eco_clocks] {
     set net [[$sibling findITerm CLK] getNet]
     set enable [[$sibling findITerm SE] getNet]
     dict set gate_enables $name $enable
-    set gate [driving_gate $net]
-    if {$gate ne "" && [string match SDFH* [[$inst getMaster] getName]]} {
-      set net [gate_copy $gate]
-      dict lappend copy_loads [$net getName] $inst
-    }
     puts "ECO: $name clocked as [plain_name [$sibling getName]]"
   }
   [$inst findITerm CLK] connect $net
   dict lappend enable_loads [$enable getName] [$inst findITerm SE]
 }
 
-# Each group of new cells on one scan enable net gets a buffer of its own,
-# which gives their later clocks the hold margin without delaying the
-# standing loads of that net.
+# Each group of new cells on one scan enable net gets a buffer of its own, so
+# that hold repair for them never delays the standing loads of that net.
 set enable_buffers {}
 dict for {name loads} $enable_loads {
   set buffer [new_instance "eco_${eco_name}_se_[dict size $enable_buffers]" BUFx2_ASAP7_75t_R]
@@ -422,19 +363,6 @@ dict for {name loads} $enable_loads {
   dict set is_new [plain_name [$buffer getName]] 1
   dict set enable_buffers $name $buffer
 }
-dict for {name loads} $copy_loads {
-  set copy [[lindex [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [centre $load] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  $copy setPlacementStatus PLACED
-  dict set enable_buffers $name $copy
-}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $enable_buffers [$inst getName]]} {
@@ -449,7 +377,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-count_moved "placing the gate copies and enable buffers"
+count_moved "placing the enable buffers"
 
 # SCAN CHAINS
 # Each chain is walked from its scan input through buffers to the next scan

@@ -138,10 +138,59 @@ def main():
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
                 base_driver[net] = (name, pin)
+    # Repair renames nothing, but it can put a gate behind an inverter and let
+    # it drive the other polarity. A gate is reused only if each of its inputs
+    # reaches the same driver as in the frozen netlist through buffers and an
+    # even number of inverters, and that driver is itself such a gate.
     routed = set()
     if args.routed:
         routed_cells, _ = read_netlist(args.routed)
-        routed = {name for name, (master, _) in routed_cells.items() if family(master) == family(base.get(name, ("", {}))[0])}
+        routed_driver = {}
+        for name, (master, pins) in routed_cells.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    routed_driver[net] = (name, pin)
+
+        def source(net, drivers, netlist):
+            """The driver of a net past inserted buffers and inverters, with the parity."""
+            parity = 0
+            for _ in range(64):
+                if net not in drivers:
+                    return ("port", net), parity
+                name, pin = drivers[net]
+                master = netlist[name][0]
+                if name in base or not re.match(r"^(BUF|HB|INV)", master):
+                    return (name, pin), parity
+                if master.startswith("INV"):
+                    parity ^= 1
+                net = netlist[name][1]["A"]
+            return None, parity
+
+        verdict = {}
+
+        def standing(name):
+            if name in verdict:
+                return verdict[name]
+            verdict[name] = False
+            master, pins = base[name]
+            if SEQUENTIAL.match(master):
+                verdict[name] = name in routed_cells
+                return verdict[name]
+            if name not in routed_cells or family(routed_cells[name][0]) != family(master):
+                return False
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    continue
+                want = base_driver.get(net, ("port", net))
+                got, parity = source(routed_cells[name][1].get(pin, ""), routed_driver, routed_cells)
+                if got != want or parity:
+                    return False
+                if want[0] != "port" and not standing(want[0]):
+                    return False
+            verdict[name] = True
+            return True
+
+        routed = {name for name in base if name in routed_cells and not SEQUENTIAL.match(base[name][0]) and standing(name)}
 
     def canonical(net, netlist, drivers, memo, ports_of):
         if net in memo:
@@ -285,6 +334,9 @@ def main():
         siblings = sorted(n for n, (master, pins) in patched.items()
                           if n != name and pins.get("CLK") == clock_net and n in base
                           and (FLOP.match(master) or CLOCK_GATE.match(master)))
+        gates = [n for n in siblings if CLOCK_GATE.match(patched[n][0])]
+        if name in new_gates and gates:
+            siblings = gates
         gate = driver.get(clock_net, (None, None))[0]
         if gate in new_gates:
             clock_sources[name] = ("gate", gate)

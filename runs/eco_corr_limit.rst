@@ -1,0 +1,167 @@
+ECO: pair-correlation limit
+===========================
+
+Release 1.4 adds ``CORR_LIMIT`` and its score rule (interface notes) to both
+grades as a functional ECO on each grade's routed release 1.3 layout. The
+plan's section Pair-correlation limit gives the design of the change.
+
+The change
+----------
+
+The frozen RTL, bench, model and own tests stay in the repository as they
+are. ``eco/`` holds the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it changes
+     - Lines
+   * - ``eco/corr_limit_rtl.patch``
+     - register block, fetch, group evaluator and top
+     - RTL_PATCH_LINES
+   * - ``eco/corr_limit_bench.patch``
+     - reference model, bench monitor and new tests
+     - BENCH_PATCH_LINES
+   * - ``eco/corr_limit.eco``
+     - which registers change, for the gate-level change
+     - ECO_LINES
+   * - ``eco/eco.mk``
+     - the make rules of the ECO
+     -
+
+``make eco-source`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to
+``build/eco/src`` and applies both patches with no fuzz and no offset; a
+patch that does not apply stops the build. The patched RTL is synthesized
+with the grade's own script and constraints (``build/synth_eco`` and
+``build/synth_eco_1g2``), and that netlist is the reference of the
+equivalence check.
+
+The gate-level change
+---------------------
+
+Synthesis keeps register names, so the change is found by register.
+``scripts/eco_cones.py`` compares the frozen and the patched netlist. Every
+register that is new (43) and every register that ``eco/corr_limit.eco``
+names (the write channel's state, ready, response and request flops and the
+read error flop, 8 in all) gets the fan-in cone of its D pin copied from the
+patched netlist. A cone ends at register, clock gate and macro outputs and at
+ports. Two edits are smaller by hand and are written in the description:
+the read data's bits 12:0 get the limit ORed in when the read word is 5
+(the word read 0 before), and the 16 score flops get an AND with the inverse
+of the compare's last stage. The new clock gate gets the cone of its enable.
+
+``flow/eco_function.tcl`` then works on a copy of the grade's routed
+database:
+
+- the new cells go into free sites next to the mean of the pins that they
+  connect to, with every standing cell locked and the register file's
+  padding released, as in the flow's last stages;
+- each new register hangs on the clock net of the nearest register that its
+  RTL gate clocks (a copy of the gate where the tree builder copied it), and
+  takes that register's scan enable through a buffer of its own; the new
+  clock gate hangs on the clock net of the nearest clock gate on its clock;
+- each new scan flop joins the chain of its clock just ahead of the nearest
+  chain flop that is not a chain head;
+- the old logic that no longer reaches anything is removed;
+- repair works with every standing cell held at its size and place, so it
+  only sizes new cells and inserts buffers, and a second round follows on
+  the extracted layout if the first misses setup or the hold margin;
+- every net that touches a new, moved or removed cell is routed again, from
+  the incremental global route to detailed routing.
+
+Targets
+-------
+
+The targets were derived from the size of the change before the first ECO
+run and are goals of the ECO configurations. The change script's counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - logic cells
+     - registers
+     - clock gates
+     - old cone cells, synthesis
+   * - 1.0 GHz
+     - 297
+     - 43
+     - 1
+     - 41
+   * - 1.2 GHz
+     - 307
+     - 43
+     - 1
+     - 42
+
+- ``cells_added``: the change's cells, plus up to two hold buffers for each
+  new register (86) and 24 repair buffers: at most 460 (1.0 GHz) and 470
+  (1.2 GHz).
+- ``cells_removed``: the old cone cells that feed only the changed
+  registers (41 and 42 in synthesis), at most doubled by the layout's repair
+  and hold buffers on them, and rounded up: at most 100.
+- ``cells_resized`` and ``cells_moved``: 0, since standing cells are held.
+- ``nets_rerouted``: the new cells' output nets (up to 470), the boundary
+  nets that the copied logic reads (148 register outputs and 7 ports), the
+  clock, scan enable and chain nets of the new registers (up to 100) and the
+  input nets of the removed cells (up to 200): at most 1000.
+
+Runs
+----
+
+Each try ran on both grades from the release 1.3 databases, and was judged
+with ``signoff run ... --only frozen,goals``, ``--only equiv`` and the own
+checks. Slacks below are the flow's own view after the ECO, whose SDC also
+times ``scan_en`` at the functional period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What it showed
+     - Fix that followed
+   * - 1
+     - Copied cones took the reset bypass from the raw ``rst_core_n`` and
+       ``scan_mode`` ports, hold repair put buffers on scan enable nets shared
+       with standing flops, and setup read -176 ps (1.0 GHz) on those nets;
+       575 cells added.
+     - New loads of an input go on its port buffer's output; new flops take
+       the scan enable of their clock sibling.
+   * - 2, 3
+     - Hanging 13 new flops on a gate net of 25 delayed the standing flops'
+       clock and their scan enable hold; -145 ps on the same nets.
+     - A buffer of its own for the new flops' scan enable; copies of the
+       siblings' clock gates for the new flops.
+   * - 4
+     - The cones reuse standing gates of the same cell and inputs: 39 of 297
+       cells. The clear after the sum of the rates missed by 12.7 ps
+       (1.0 GHz) and 7.8 ps (1.2 GHz), and the review found the same (V2).
+     - The RTL patch clears the member rates instead; a second repair round
+       on the extracted layout.
+   * - 5
+     - ``frozen`` failed: 133 and 162 standing cells moved. The count after
+       each step showed that design repair legalized them, because the
+       register file's padding was still set.
+     - Padding released as in the flow's ECO stage, standing cells locked
+       through repair. ``frozen`` then passed with 0 cells moved on both
+       grades.
+   * - 6
+     - ``check-clocks`` failed: the gate copies drove their few flops early
+       (clk_core skew 132.2 ps at 1.0 GHz), and the new register block gate,
+       hung on a flop's leaf net, drove its flops late (clk_cfg 85.9 and
+       91.6 ps).
+     - New flops back on their siblings' clock nets, and the new gate on
+       the clock net of the nearest gate: skew 60.0 / 61.6 ps (1.0 GHz) and
+       73.9 / 59.3 ps (1.2 GHz).
+   * - 7
+     - ``equiv`` found 34 registers of the register block and the fetch
+       unit's settings copy unequal, and the timed scan capture found the 13
+       new register block flops capturing 1 where the reference captured 0.
+       Both came from one reused gate: repair had put an inverter ahead of
+       the gate ``_37371_`` (``~scan_mode`` in synthesis) and let it drive
+       ``scan_mode``, so its name no longer gave its function.
+     - A standing gate is reused only where each input reaches the same
+       driver as in synthesis through buffers and an even number of
+       inverters, and that driver passes the same test: 30 (1.0 GHz) and 26
+       (1.2 GHz) gates reused.
