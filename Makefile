@@ -39,7 +39,7 @@ ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade eco-ci
 # layout to global placement with the flow's checks and the early sign-off.
 .PHONY: ci-grade ci-grade-signoff
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1g2 ci-grade-signoff flow-ci ci-early eco-ci
+	$(MAKE) --no-print-directory GRADE=1g2 ci-grade-signoff flow-ci ci-early
 
 ci-grade-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci$(grade_tag)

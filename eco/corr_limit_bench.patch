@@ -141,14 +141,53 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 diff -ruN a/tb/gre_tb.sv b/tb/gre_tb.sv
 --- a/tb/gre_tb.sv
 +++ b/tb/gre_tb.sv
-@@ -515,6 +515,11 @@
+@@ -53,9 +53,11 @@
+ 
+   // RUN SETTINGS
+   string test_name = "workload";
++  string then_list;                      // more tests after the first, comma separated
+   int seed = 1;
+   realtime period = 1.0;
+   longint cycle_limit = 200000;
++  longint cycle_base = 0;                // core cycle at which the running test began
+   scoreboard board = new();
+ 
+   // CLOCKS
+@@ -91,7 +93,7 @@
+   endfunction
+ 
+   initial begin
+-    wait (core_cycle >= cycle_limit);
++    wait (core_cycle - cycle_base >= cycle_limit);
+     fail($sformatf("watchdog: run still going after %0d core cycles", cycle_limit));
+     $display("BENCH FAIL: watchdog");
+     $finish;
+@@ -477,6 +479,7 @@
+ 
+   task automatic start_run();
+     bit [31:0] value;
++    board.checks_enabled = 1'b0;
+     board.reset_registers();
+     board.reset_report_tables();
+     board.reset_core_settings();
+@@ -515,6 +518,21 @@
      board.test_name = test_name;
      $display("test %s seed %0d", test_name, seed);
      run_test();
-+    if ($value$plusargs("then=%s", test_name)) begin
-+      board.test_name = test_name;
-+      $display("then test %s", test_name);
-+      run_test();
++    if ($value$plusargs("then=%s", then_list)) begin
++      string name = "";
++      for (int i = 0; i <= then_list.len(); i++) begin
++        if (i == then_list.len() || then_list[i] == ",") begin
++          test_name = name;
++          board.test_name = name;
++          cycle_base = core_cycle;
++          $display("then test %s", name);
++          run_test();
++          name = "";
++        end else begin
++          name = {name, string'(then_list[i])};
++        end
++      end
 +    end
      if (board.errors == 0 && board.replies_checked == 0)
        fail("no reply was checked");
@@ -973,7 +1012,7 @@ diff -ruN a/tb/gre_tb_tests.svh b/tb/gre_tb_tests.svh
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -946,6 +1578,24 @@
+@@ -946,6 +1578,14 @@
        "random": test_random();
        "codebook_replace": test_codebook_replace();
        "write_timing": test_write_timing();
@@ -985,16 +1024,6 @@ diff -ruN a/tb/gre_tb_tests.svh b/tb/gre_tb_tests.svh
 +      "limit_change": test_limit_change();
 +      "limit_midset": test_limit_midset();
 +      "limit_access": test_limit_access();
-+      "limit": begin
-+        test_limit_reset();
-+        test_limit_zero();
-+        test_limit_edge();
-+        test_limit_triple();
-+        test_limit_repeat();
-+        test_limit_change();
-+        test_limit_midset();
-+        test_limit_access();
-+      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask

@@ -23,21 +23,28 @@ ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
 $(ECO_SRC)/inputs.sha256: tools-always
 	@mkdir -p $(@D)
 	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "$$patch is missing"; exit 1; }; done
-	@{ echo $(ECO_PATCHES); cat $(ECO_PATCHES); find $(ECO_SOURCES) -type f | sort | xargs sha256sum; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo $(ECO_PATCHES); cat $(ECO_PATCHES); find $(ECO_SOURCES) -type f | sort | xargs sha256sum; } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+# Both grades share the copy: the first make to get the lock applies the
+# patches, and a make that waited finds the copy up to date.
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $@
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
+	flock $(ECO_SRC)/lock $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-apply
+
+.PHONY: eco-apply
+eco-apply:
+	@if [ $(ECO_SRC)/applied -nt $(ECO_SRC)/inputs.sha256 ]; then exit 0; fi; \
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/applied; \
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/ || exit 1; \
+	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/patch.log 2>&1 \
 	    || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
 	  if grep -qE 'offset|fuzz|FAILED|rej' $(ECO_SRC)/patch.log; then \
 	    cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; \
 	  fi; \
-	done
-	touch $@
+	done; \
+	touch $(ECO_SRC)/applied
 
 eco-source: $(ECO_SRC)/applied
 
@@ -88,8 +95,10 @@ $(ECO_BUILD)/eco.odb: $(call eco_stamp,flow/eco_function.tcl flow/scan_lib.tcl $
     $(call flow_sections,REGIONS ROUTING SCAN TIMING_REPAIR ECO FINISH)
 	$(call eco_run,flow/eco_function.tcl,eco_function)
 
+# The views, GDS and pictures below are made with the database taken as built,
+# so a new database removes them first.
 $(ECO_BUILD)/final.odb: $(call eco_stamp,flow/final.tcl $(FLOW_COMMON) $(ECO_BUILD)/eco.odb) $(call flow_sections,FINISH)
-	rm -rf $(ECO_BUILD)/views
+	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/gre.gds $(ECO_BUILD)/gre_final.png $(ECO_BUILD)/gre_final_cells.png
 	$(call eco_run,flow/final.tcl,final)
 
 # Views, pictures and checks of the ECO layout reuse the flow's rules on the
@@ -101,7 +110,7 @@ eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BU
 eco-flow: $(ECO_BUILD)/final.odb
 	$(eco_make) $(ECO_BUILD)/gre.gds $(ECO_BUILD)/gre_final.png $(ECO_BUILD)/gre_final_cells.png
 
-eco-views: $(ECO_BUILD)/final.odb
+eco-views: eco-flow
 	$(eco_make) views
 
 # The project's own checks on the ECO layout, with the patched RTL where a
