@@ -276,6 +276,14 @@ The scan flops have an inverting output, so a chain can invert the shifted
 data. The pattern generator must take this from the netlist, since the
 polarity can change with every layout run.
 
+The release 1.4 ECO layouts put each of the 42 new flops into the chain of
+its clock nearest to it, so their chains differ in length. In both grades
+chain 15 (``clk_cfg``) has 644 flops. In the 1.0 GHz grade chain 12 has 654
+and chain 14 has 637; in the 1.2 GHz grade chain 12 has 657 and chain 13 has
+635. The other chains keep the lengths above. The ECO run's chain report
+(``reports/scan_chains.rpt`` in the ECO's build folder) gives every chain's
+length and end flops.
+
 Every clock gate is the kit's ICGx cell with its test enable (SE) on
 ``scan_en``. While ``scan_en`` is high every gate is open, so every flop
 shifts on every edge. In a capture cycle, with ``scan_en`` low, each gate
@@ -291,7 +299,9 @@ every copy takes its original's enable.
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/flow/views``:
+``make views`` writes the views to ``build/flow/views``, and ``make
+eco-views`` those of the release 1.4 ECO layout to ``build/flow_eco/views``
+(``build/flow_eco_1g2/views`` with ``GRADE=1g2``), in the same form:
 
 - the GDS, with the pin shapes labelled;
 - the LEF abstract, which states ``SYMMETRY Y``;

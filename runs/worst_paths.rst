@@ -2,7 +2,8 @@ Worst paths
 ===========
 
 The first part is the 1.0 GHz grade's (eighth sign-off), whose layout
-release 1.3 keeps; the second is the 1.2 GHz grade's.
+release 1.3 keeps; the second is the 1.2 GHz grade's; the third gives the
+groups that the release 1.4 ECO touched, in both grades.
 
 1.0 GHz grade, eighth sign-off
 ------------------------------
@@ -261,3 +262,56 @@ Hold at FF
    * - Clock crossing
      - +15.5
      - The SINR table copy from ``u_csr`` (``clk_cfg``) into the fetch.
+
+Release 1.4 ECO, the groups it touched
+--------------------------------------
+
+Endpoints under 60 ps by path class (``make path-classes`` on the release 1.3
+layouts and ``make eco-path-classes`` on the ECO layouts, each on its own
+sign-off run's parasitics: the release 1.3 runs of ``build/signoff/gre`` and
+``gre_1g2``, and the ECO layouts' recorded runs). Classes that the ECO did
+not reach kept their worst endpoint to 0.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz, 1.3 / ECO (ps)
+     - 1.2 GHz, 1.3 / ECO (ps)
+     - What limits it, and the next fix
+   * - Setup, sum of the rates into the score
+     - +21.6 / +21.5
+     - +20.4 / +20.4
+     - The three-input sum at SS. The ECO clears the rates one stage
+       earlier, so the sum keeps its path; the clear itself is not among
+       the paths under 60 ps.
+   * - Setup, fetch unit (the per-set limit)
+     - none under 60 / none under 60
+     - none under 60 / +17.1
+     - ``init_done_q`` to ``set_corr_limit_q`` through the settings take's
+       select, whose copied cone starts at the core-ready flop. Next fix,
+       if the 1.2 GHz grade needs margin: pipeline the select one cycle
+       earlier, which the same-cycle rule of the interface notes allows
+       only with a bypass.
+   * - Setup, member factors (reading the compared correlations)
+     - +20.2 / +20.2 (scaling class)
+     - +17.6 / +17.2 (scaling class)
+     - In the 1.2 GHz grade the worst scaling endpoint moved to
+       ``corr_bc_q`` into ``factor_b_q`` (+17.2 ps): the compare's inputs add
+       load on the correlation flops. Next fix: a copy of those flops for
+       the compare.
+   * - Hold, fetch unit
+     - +15.6 / +12.2
+     - +19.4 / +11.6
+     - ``corr_limit_q`` into ``set_corr_limit_q``, one gate between flops of
+       one gated net; hold repair keeps it over the 6 ps margin.
+   * - Hold, register block
+     - +40.6 / +19.5
+     - +47.8 / +30.8
+     - ``write_data_q`` into the new ``corr_limit_q``.
+   * - Hold, evaluator tag and flag stages
+     - +21.1 / +21.1
+     - +17.4 / +17.2
+     - ``over_limit_q[2]`` into ``over_limit_q[3]`` in the 1.2 GHz grade:
+       an inverter between flops on one gate's branches.
+
