@@ -276,10 +276,10 @@ foreach inst $locked {
 count_moved "placing the new cells"
 
 # CLOCKS AND SCAN ENABLE
-# A new register hangs on the clock net of the nearest register that its RTL
-# gate also clocks, so a gate copied for the tree gives its copy's net and
-# the register's clock arrives with its sibling's. The new gate takes the
-# clock net of the nearest gate on its clock.
+# A new register is clocked beside the nearest register that its RTL gate
+# also clocks, so a gate copied for the tree gives its copy's branch and the
+# register's clock arrives with its sibling's. The new gate takes the clock
+# net of the nearest gate on its clock.
 proc distance {first second} {
   lassign [centre $first] x1 y1
   lassign [centre $second] x2 y2
@@ -322,8 +322,51 @@ foreach name $start_instances {
 
 # The scan enable comes from the same clock sibling, whose hold on it is met
 # with the same clock arrival. Registers behind a new gate share its enable.
+# The sibling's clock net keeps its load and slew: the new registers get a
+# copy of the cell that drives it, a clock gate or a tree buffer, with the
+# same inputs, so they sit at the same level of the tree as their sibling.
+# The new gate drives all its registers itself, so it takes the strongest
+# gate of its sibling's threshold voltage.
+set driver_copies {}
+proc clock_driver_copy {net} {
+  global driver_copies block eco_name new_cells is_new
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return $net
+  }
+  set key [$driver getName]
+  if {[dict exists $driver_copies $key]} {
+    return [dict get $driver_copies $key]
+  }
+  set index [dict size $driver_copies]
+  set copy [new_instance "eco_${eco_name}_clock_$index" [[$driver getMaster] getName]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block "eco_${eco_name}_clock_net_$index"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  lappend new_cells $copy
+  dict set is_new [plain_name [$copy getName]] 1
+  dict set driver_copies $key $copy_net
+  puts "ECO: copy of [plain_name $key] for new registers"
+  return $copy_net
+}
+
 set gate_enables {}
 set enable_loads {}
+set copy_loads {}
 foreach entry [lsort -index 1 -decreasing $eco_clocks] {
   lassign $entry name kind source
   set inst [instance $name]
@@ -335,6 +378,13 @@ foreach entry [lsort -index 1 -decreasing $eco_clocks] {
     set net [[$sibling findITerm CLK] getNet]
     set enable [[$sibling findITerm SE] getNet]
     dict set gate_enables $name $enable
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      regexp {_ASAP7_75t_[A-Z]+$} [[$sibling getMaster] getName] suffix
+      $inst swapMaster [$db findMaster ICGx4$suffix]
+    } else {
+      set net [clock_driver_copy $net]
+      dict lappend copy_loads [$net getName] $inst
+    }
     puts "ECO: $name clocked as [plain_name [$sibling getName]]"
   }
   [$inst findITerm CLK] connect $net
@@ -363,6 +413,19 @@ dict for {name loads} $enable_loads {
   dict set is_new [plain_name [$buffer getName]] 1
   dict set enable_buffers $name $buffer
 }
+dict for {name loads} $copy_loads {
+  set copy [[lindex [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [centre $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $copy setPlacementStatus PLACED
+  dict set enable_buffers $name $copy
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $enable_buffers [$inst getName]]} {
@@ -377,7 +440,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-count_moved "placing the enable buffers"
+count_moved "placing the enable buffers and clock copies"
 
 # SCAN CHAINS
 # Each chain is walked from its scan input through buffers to the next scan
