@@ -57,10 +57,13 @@ database:
 - the new cells go into free sites next to the mean of the pins that they
   connect to, with every standing cell locked and the register file's
   padding released, as in the flow's last stages;
-- each new register hangs on the clock net of the nearest register that its
-  RTL gate clocks (a copy of the gate where the tree builder copied it), and
-  takes that register's scan enable through a buffer of its own; the new
-  clock gate hangs on the clock net of the nearest clock gate on its clock;
+- each new register is clocked beside the nearest register that its RTL
+  gate clocks: it hangs on a copy of the cell that drives that register's
+  clock net (the gate, a copy of the gate that the tree builder made, or a
+  tree buffer), with the same inputs, and takes that register's scan enable
+  through a buffer of its own; the new clock gate hangs on the clock net of
+  the nearest clock gate on its clock, as an x4 gate, since it drives its 13
+  flops itself;
 - each new scan flop joins the chain of its clock just ahead of the nearest
   chain flop that is not a chain head;
 - the old logic that no longer reaches anything is removed;
@@ -165,3 +168,15 @@ times ``scan_en`` at the functional period.
        driver as in synthesis through buffers and an even number of
        inverters, and that driver passes the same test: 30 (1.0 GHz) and 26
        (1.2 GHz) gates reused.
+   * - 8
+     - With the reuse fixed: ``equiv``, ``frozen``, ``lvs``, ``slack`` and the
+       own checks passed on both grades, but ``clocks`` failed on the
+       1.2 GHz layout: 55 clock pins over the 60 ps slew limit at TT, the 13
+       new register block flops behind their x1 gate (105.8 ps) and the
+       standing flops of the gate nets that new flops had joined. Cells
+       added had risen to 563 and 622, most of it hold buffers for the
+       standing flops whose clocks the extra load had delayed.
+     - Each new register hangs on a copy of its sibling's clock driver, the
+       new gate is an x4 gate. Skew 53.1 / 17.9 ps (1.0 GHz) and 53.6 /
+       16.1 ps (1.2 GHz) at SS; cells added 391 and 470.
+
