@@ -297,3 +297,22 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 32 and 38 gcell edges one track over the adjusted capacity
      - 0
      - a new tightest area at 104 percent by the south pins
+   * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, 1.0 GHz, tries 1 to 8
+     - a19aa6d
+     - GDS; sign-off run not ended (equiv: 13 bits undecided)
+     - +17.9 (sign-off parasitics)
+     - 0
+     - +4.8 (sign-off parasitics)
+     - not measured
+     - 0 router violations; DRC not ended
+     - 40,068 cells without fill and taps
+   * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, 1.2 GHz, tries 1 to 8
+     - a19aa6d
+     - GDS; sign-off run not ended (equiv: 13 bits undecided)
+     - +16.0 (sign-off parasitics)
+     - 0
+     - +4.7 (sign-off parasitics)
+     - not measured
+     - 0 router violations; DRC not ended
+     - 43,835 cells without fill and taps
+

@@ -19,16 +19,27 @@ are. ``eco/`` holds the change:
      - Lines
    * - ``eco/corr_limit_rtl.patch``
      - register block, fetch, group evaluator and top
-     - RTL_PATCH_LINES
+     - 287
    * - ``eco/corr_limit_bench.patch``
      - reference model, bench monitor and new tests
-     - BENCH_PATCH_LINES
+     - 1029
    * - ``eco/corr_limit.eco``
      - which registers change, for the gate-level change
-     - ECO_LINES
+     - 18
    * - ``eco/eco.mk``
      - the make rules of the ECO
      -
+
+By file, the RTL patch adds and removes: ``gre.sv`` +6, ``gre_csr.sv``
++28 -2, ``gre_fetch.sv`` +16 -3, ``gre_group_eval.sv`` +27 -9 and
+``gre_log2.sv`` +2 -1. The bench patch: ``gre_model_pkg.sv`` +10 -3,
+``gre_model_test.sv`` +62, ``bench.mk`` +3 -1, ``gre_tb.sv`` +19 -1,
+``gre_tb_pkg.sv`` +37 -11 and ``gre_tb_tests.svh`` +640. The test tasks of
+release 1.3 are unchanged. The bench may have twelve runs at most, so the
+eight limit tests run in one simulation after ``write_timing``
+(``+then=``), each from its own ``start_run``; for that, ``start_run`` turns
+the checks off before it resets, and the watchdog counts from each test's
+start, which changes nothing for a run of one test.
 
 ``make eco-source`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to
 ``build/eco/src`` and applies both patches with no fuzz and no offset; a
@@ -179,4 +190,126 @@ times ``scan_en`` at the functional period.
      - Each new register hangs on a copy of its sibling's clock driver, the
        new gate is an x4 gate. Skew 53.1 / 17.9 ps (1.0 GHz) and 53.6 /
        16.1 ps (1.2 GHz) at SS; cells added 391 and 470.
+
+Results
+-------
+
+The layouts of commit a19aa6d, from the release 1.3 databases that ``make
+flow`` rebuilt without a change of stamp (the same layouts as the recorded
+release 1.3 runs). Timing by path class is from ``make path-classes`` and
+``make eco-path-classes`` on each layout's own sign-off parasitics, func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.3
+     - 1.0 GHz, ECO
+     - 1.2 GHz, 1.3
+     - 1.2 GHz, ECO
+   * - Cells added, removed, resized, moved (ECO run's count)
+     -
+     - 391, 32, 0, 0
+     -
+     - 470, 35, 0, 0
+   * - Nets rerouted (ECO run's count)
+     -
+     - 612
+     -
+     - 742
+   * - Cells without fill and taps
+     - 39,709
+     - 40,068
+     - 43,400
+     - 43,835
+   * - Hold buffers
+     - 677
+     - 708
+     - 872
+     - 920
+   * - SLVT cells (share, own check)
+     - 521 (0.74 percent)
+     - 568 (0.77 percent)
+     - 1,746 (2.26 percent)
+     - 1,867 (2.39 percent)
+   * - Setup at SS, worst (class)
+     - +20.2 (evaluator scaling)
+     - +17.9 (evaluator scaling)
+     - +16.7 (sequencer)
+     - +16.0 (sequencer)
+   * - Setup, sum of the rates into the score
+     - +21.6
+     - +21.5
+     - +20.4
+     - +20.4
+   * - Hold at FF, worst (class)
+     - +4.8 (SRAM pins)
+     - +4.8 (SRAM pins)
+     - +6.3 (ports)
+     - +4.7 (SRAM pins)
+   * - Hold, fetch unit
+     - +15.6
+     - +5.5
+     - +19.4
+     - +17.8
+   * - Skew at SS, clk_core / clk_cfg (own check)
+     - 48.9 / 8.0
+     - 53.1 / 17.9
+     - 46.8 / 8.4
+     - 53.6 / 16.1
+   * - Register-file net
+     - 43.09 um
+     - 43.09 um
+     - 28.55 um
+     - 28.55 um
+   * - Scan chain lengths that changed
+     -
+     - 12: 654, 14: 637, 15: 644
+     -
+     - 12: 657, 13: 635, 15: 644
+   * - Timed scan capture at SS and FF
+     - 10,089 bits, 0 mismatches
+     - 10,131 bits, 0 mismatches
+     - 10,072 bits, 0 mismatches
+     - 10,131 bits, 0 mismatches
+
+Power on the workload and at rest was not measured for the ECO layouts:
+both come from the sign-off run's power step (``make eco-breakdown``,
+``make eco-idle-power``), which had not ended.
+
+Sign-off of the ECO configurations (``signoff run signoff/gre_eco.toml
+--record`` and ``signoff/gre_1g2_eco.toml --record``, started on the layouts
+above): lock, design, placement, grid, size, structure, frozen (ports, pins,
+pin order, outline and placement unchanged, the removed cells excepted), LVS,
+crossings, macros, parasitics, electrical, corners, slack (36 of 36 items),
+clocks (16 of 16), SDC, constrained, exceptions, routing and RTL passed on
+both grades. ``equiv`` ended with an error on both:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed
+           error registers: 13 of 10159 registers' next states are undecided:
+           u_group_eval.scaled_b_q[10], u_group_eval.scaled_b_q[11], ...
+
+The 13 bits are the member-b product ``sinr_b2_q x factor_b_q``, which the
+patch does not touch. The ECO keeps release 1.3's gates for it, while the
+patched RTL's synthesis, the check's reference, mapped it anew, and the
+proof between two structures of one multiplier does not end. An own try
+with the two extracted cones (402 and 433 cells) in ``yosys-abc`` (``iprove``)
+had not decided after 15 minutes either. The RTL check passes on these bits
+on both grades. The rows stand in ``signoff/pending``; the next step is a
+reference that keeps the frozen netlist's unchanged logic.
+
+Not run or not ended: bench, coverage, mutants, gate-level simulation,
+power, IR drop, DRC, antennas, goals, faults and the record were still
+running when this was written; the view read-back of the ECO views, the
+release runs from a clean checkout and ``--release`` were not made.
+The ECO LEFs equal the release 1.3 LEFs in size, pins and macro places
+(``make eco-check-pins``, both grades).
+
+Goals against their derivation: cells added 391 and 470 against 460 and 470;
+removed 32 and 35 against 100; resized and moved 0; nets rerouted 612 and
+742 against 1000 in the ECO run's count (sign-off's own count, which also
+takes the nets the router moved, read 682 and 808 for an earlier try with
+10 percent more than the ECO run's count).
 
