@@ -299,20 +299,20 @@ is the sign-off command's, on parasitics that it extracted itself.
      - a new tightest area at 104 percent by the south pins
    * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, 1.0 GHz, tries 1 to 8
      - a19aa6d
-     - GDS; sign-off run not ended (equiv: 13 bits undecided)
-     - +17.9 (sign-off parasitics)
+     - sign-off: 28 passed, equiv failed (13 bits undecided)
+     - +17.9 (sign-off)
      - 0
-     - +4.8 (sign-off parasitics)
+     - +4.8 (sign-off)
      - not measured
-     - 0 router violations; DRC not ended
+     - 0 router violations, DRC passed
      - 40,068 cells without fill and taps
    * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, 1.2 GHz, tries 1 to 8
      - a19aa6d
-     - GDS; sign-off run not ended (equiv: 13 bits undecided)
-     - +16.0 (sign-off parasitics)
+     - sign-off: 28 passed, equiv failed (13 bits undecided)
+     - +16.0 (sign-off)
      - 0
-     - +4.7 (sign-off parasitics)
+     - +4.7 (sign-off)
      - not measured
-     - 0 router violations; DRC not ended
+     - 0 router violations, DRC passed
      - 43,835 cells without fill and taps
 

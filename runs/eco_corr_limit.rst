@@ -273,43 +273,44 @@ release 1.3 runs). Timing by path class is from ``make path-classes`` and
      - 10,072 bits, 0 mismatches
      - 10,131 bits, 0 mismatches
 
-Power on the workload and at rest was not measured for the ECO layouts:
-both come from the sign-off run's power step (``make eco-breakdown``,
-``make eco-idle-power``), which had not ended.
+Power on the workload, as sign-off gives it with the SRAMs' own Liberty
+power added to the assumed figure: 28.0 mW (1.0 GHz, release 1.3 28.0 mW)
+and 35.3 mW (1.2 GHz, release 1.3 35.2 mW). The split by class and the power
+at rest (``make eco-breakdown``, ``make eco-idle-power``) were not run.
 
 Sign-off of the ECO configurations (``signoff run signoff/gre_eco.toml
---record`` and ``signoff/gre_1g2_eco.toml --record``, started on the layouts
-above): lock, design, placement, grid, size, structure, frozen (ports, pins,
-pin order, outline and placement unchanged, the removed cells excepted), LVS,
-crossings, macros, parasitics, electrical, corners, slack (36 of 36 items),
-clocks (16 of 16), SDC, constrained, exceptions, routing and RTL passed on
-both grades. ``equiv`` ended with an error on both:
+--record`` and ``signoff/gre_1g2_eco.toml --record`` on the layouts above):
 
 .. code-block:: text
 
+   SIGNOFF FAIL gre_eco (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL gre_1g2_eco (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
    ERROR equiv        5 of 6 items passed
            error registers: 13 of 10159 registers' next states are undecided:
            u_group_eval.scaled_b_q[10], u_group_eval.scaled_b_q[11], ...
 
-The 13 bits are the member-b product ``sinr_b2_q x factor_b_q``, which the
-patch does not touch. The ECO keeps release 1.3's gates for it, while the
-patched RTL's synthesis, the check's reference, mapped it anew, and the
-proof between two structures of one multiplier does not end. An own try
-with the two extracted cones (402 and 433 cells) in ``yosys-abc`` (``iprove``)
-had not decided after 15 minutes either. The RTL check passes on these bits
-on both grades. The rows stand in ``signoff/pending``; the next step is a
-reference that keeps the frozen netlist's unchanged logic.
+Everything else passed on both: bench (16 of 16, the limit tests among
+them), coverage, mutants (90 percent, control 100 percent), gate-level
+simulation, frozen (ports, pins, pin order, outline and placement unchanged,
+the removed cells excepted), goals, slack (setup +17.9 / +16.0 ps at SS,
+hold +4.8 / +4.7 ps at FF), clocks, electrical, power, IR drop (6.7 mV,
+1.06 percent / 8.0 mV, 1.27 percent), DRC, LVS, routing, crossings and RTL.
+The 13 undecided bits are the member-b product ``sinr_b2_q x factor_b_q``,
+which the patch does not touch. The ECO keeps release 1.3's gates for it,
+while the patched RTL's synthesis, the check's reference, mapped it anew,
+and the proof between two structures of one multiplier does not end. An own
+try with the two extracted cones (402 and 433 cells) in ``yosys-abc``
+(``iprove``) had not decided after 15 minutes either. The RTL check passes
+on these bits on both grades. The rows stand in ``signoff/pending``, which
+was written after the runs started; the next step is a reference that keeps
+the frozen netlist's unchanged logic.
 
-Not run or not ended: bench, coverage, mutants, gate-level simulation,
-power, IR drop, DRC, antennas, goals, faults and the record were still
-running when this was written; the view read-back of the ECO views, the
-release runs from a clean checkout and ``--release`` were not made.
-The ECO LEFs equal the release 1.3 LEFs in size, pins and macro places
-(``make eco-check-pins``, both grades).
+Not made: the view read-back of the ECO views, the release runs from a
+clean checkout and ``--release``. The ECO LEFs equal the release 1.3 LEFs
+in size, pins and macro places (``make eco-check-pins``, both grades).
 
-Goals against their derivation: cells added 391 and 470 against 460 and 470;
-removed 32 and 35 against 100; resized and moved 0; nets rerouted 612 and
-742 against 1000 in the ECO run's count (sign-off's own count, which also
-takes the nets the router moved, read 682 and 808 for an earlier try with
-10 percent more than the ECO run's count).
+Goals against their derivation, as sign-off counts them: cells added 391
+and 470 against 460 and 470; removed 32 and 35 against 100; resized and
+moved 0; nets rerouted 682 and 836 against 1000. The ECO run's own count of
+rerouted nets (612 and 742) leaves out the nets that the router moved.
 
