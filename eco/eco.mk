@@ -120,8 +120,29 @@ eco_check_make = $(eco_make) CHECKS_BUILD=$(ECO_CHECKS_BUILD) SYNTH_DIR=$(ECO_SY
 
 # Each check runs in this one make, and every check runs before the verdict.
 eco-own-checks: $(ECO_BUILD)/final.odb
-	@if $(eco_check_make) -k $(OWN_CHECKS); then echo "PASS own checks"; \
-	else echo "FAIL own checks: see the lines above"; exit 1; fi
+	@status=0; $(eco_check_make) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-cone-check || status=1; \
+	if [ $$status = 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: see the lines above"; exit 1; fi
+
+# The member-b product keeps release 1.3's cells in the ECO layout, and the
+# patched RTL's synthesis builds it another way, which the sign-off
+# equivalence check leaves undecided. Its registers' next states are
+# compared here over every value of the cones' inputs, a complete proof at
+# 29 inputs. The -fails target plants one wrong gate and must fail.
+ECO_CONE_REGISTERS := u_group_eval/scaled_b_q\[
+eco_cone_compare = $(PYTHON) scripts/cone_compare.py --reference $(ECO_SYNTH_DIR)/gre_synth.v \
+  --netlist $(ECO_BUILD)/final.v --registers '$(ECO_CONE_REGISTERS)' --liberty $(SS_LIBS)
+
+.PHONY: eco-cone-check eco-cone-check-fails
+eco-cone-check: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_CHECKS_BUILD)
+	$(eco_cone_compare) --out $(ECO_CHECKS_BUILD)/cone_compare.rpt
+
+eco-cone-check-fails: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_CHECKS_BUILD)
+	@if $(eco_cone_compare) --swap-master XOR2x:XNOR2x --out $(ECO_CHECKS_BUILD)/cone_compare_fails.rpt; then \
+	  echo "the cone comparison passed a netlist with an XOR gate made XNOR"; exit 1; fi
+	@grep -q '^DIFFERS' $(ECO_CHECKS_BUILD)/cone_compare_fails.rpt && echo "PASS eco-cone-check-fails: the planted gate is found"
 
 eco-views-check: $(ECO_BUILD)/final.odb
 	$(eco_check_make) VIEWS_CHECK_DIR=build/views_check_eco$(grade_tag) views-check
