@@ -162,7 +162,7 @@ eco-signoff: flow views eco-flow eco-views eco-own-checks eco-signoff-run eco-vi
 # of the ECO layout, from its sign-off run, beside the release 1.3 layout's.
 eco-breakdown:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) breakdown BREAKDOWN_FLOW=$(ECO_BUILD) \
-	  BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_OUT) BREAKDOWN_BUILD=build/breakdown_eco$(grade_tag)
+	  BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_OUT) BREAKDOWN_BUILD=build/breakdown_eco$(grade_tag) BREAKDOWN_BASE_FLOW=$(FLOW_BUILD)
 
 eco-idle-power:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) idle-power IDLE_FLOW=$(ECO_BUILD) \

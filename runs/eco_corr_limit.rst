@@ -295,15 +295,55 @@ simulation, frozen (ports, pins, pin order, outline and placement unchanged,
 the removed cells excepted), goals, slack (setup +17.9 / +16.0 ps at SS,
 hold +4.8 / +4.7 ps at FF), clocks, electrical, power, IR drop (6.7 mV,
 1.06 percent / 8.0 mV, 1.27 percent), DRC, LVS, routing, crossings and RTL.
+The undecided product bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The 13 undecided bits are the member-b product ``sinr_b2_q x factor_b_q``,
 which the patch does not touch. The ECO keeps release 1.3's gates for it,
-while the patched RTL's synthesis, the check's reference, mapped it anew,
-and the proof between two structures of one multiplier does not end. An own
-try with the two extracted cones (402 and 433 cells) in ``yosys-abc``
-(``iprove``) had not decided after 15 minutes either. The RTL check passes
-on these bits on both grades. The rows stand in ``signoff/pending``, which
-was written after the runs started; the next step is a reference that keeps
-the frozen netlist's unchanged logic.
+while the patched RTL's synthesis, the check's reference, builds it anew,
+and the check's prover stops at its conflict limit between two structures
+of one multiplier. The RTL check passes on these bits on both grades.
+Three tries to have sign-off prove them:
+
+1. The reference as specified, the patched RTL's own synthesis with the
+   grade's script and settings: the recorded runs above, 13 bits undecided
+   on both grades.
+2. An own proof of the two extracted cones (402 and 433 cells) in
+   ``yosys-abc`` (``iprove``): no answer after 15 minutes.
+3. A synthesis of the patched RTL told to build its operators as release
+   1.3's synthesis had built them (the synthesis writes its choice of each
+   operator to a file, which a later run can follow; the same run on the
+   frozen RTL gave release 1.3's netlist byte for byte). It followed 58 of
+   the 64 operators, but the product's cone still came out at 435 cells
+   against release 1.3's 399, and ``signoff run --only equiv`` with it as
+   the reference (1.0 GHz ECO layout, 1,501 s) left the same 13 bits
+   undecided. Not kept.
+
+Not taken: a reference made from release 1.3's synthesized netlist with the
+ECO's change applied. The check would then pass because the layout and the
+reference share the product's structure, which moves the product's proof
+out of the check instead of making it; and the reference would no longer be
+the patched RTL's synthesis.
+
+The items stay open in ``signoff/pending`` with reasons that start with
+``tool:``, since the design holds what the check cannot decide. In their
+place, ``make eco-cone-check`` (``scripts/cone_compare.py``, run by ``make
+eco-own-checks``) takes the 13 registers' next-state cones from the ECO's
+routed netlist and from the patched RTL's synthesis, which end at the same
+29 register outputs (``sinr_b2_q``, ``factor_b_q``), and compares them for
+all 2^29 values of those inputs, 64 at a time, with each cell's function
+read from the kit's Liberty. That is a complete proof for these bits:
+
+.. code-block:: text
+
+   1.0 GHz: reference 433 gates, routed 402 gates, 29 inputs
+   PASS cone_compare: 13 registers equal for all 536870912 values of 29 inputs (93 s)
+   1.2 GHz: reference 536 gates, routed 480 gates, 29 inputs
+   PASS cone_compare: 13 registers equal for all 536870912 values of 29 inputs (82 s)
+
+With one XOR gate of the routed cone made an XNOR (``make
+eco-cone-check-fails``) it found 6 of the 13 registers different and
+failed, each with an input value that shows it.
 
 Not made: the view read-back of the ECO views, the release runs from a
 clean checkout and ``--release``. The ECO LEFs equal the release 1.3 LEFs

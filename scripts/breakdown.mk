@@ -21,7 +21,8 @@ breakdown:
 	    echo "FAIL breakdown: clock-pin power run, exit $$status, see $(BREAKDOWN_BUILD)/power.log"; exit 1; \
 	  fi
 	@$(PYTHON) scripts/breakdown.py --flow $(BREAKDOWN_FLOW) --signoff $(BREAKDOWN_SIGNOFF) \
-	  --work $(BREAKDOWN_BUILD) --limits $(BREAKDOWN_LIMITS) > $(BREAKDOWN_BUILD)/breakdown.txt; status=$$?; \
+	  --work $(BREAKDOWN_BUILD) --limits $(BREAKDOWN_LIMITS) $(if $(BREAKDOWN_BASE_FLOW),--base-flow $(BREAKDOWN_BASE_FLOW)) \
+	  > $(BREAKDOWN_BUILD)/breakdown.txt; status=$$?; \
 	  cat $(BREAKDOWN_BUILD)/breakdown.txt; exit $$status
 
 # The tables must refuse a power table cut off in the middle of a line.

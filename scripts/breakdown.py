@@ -139,6 +139,14 @@ def classify(name, info):
         return "other repair buffers"
     if re.match(r"_\d+_$", name) and not master.startswith(("SDF", "DFF", "DH", "DL", "ICG")):
         return "combinational logic"
+    # A functional ECO's cells: copies of clock drivers, scan-enable buffers
+    # and the copied logic, each named after the ECO.
+    if re.match(r"eco_\w+_clock_\d+$", name):
+        return "clock tree buffers"
+    if re.match(r"eco_\w+_se_\d+$", name):
+        return "other repair buffers"
+    if re.match(r"eco_\w+_\d+$", name) and not master.startswith(("SDF", "DFF", "DH", "DL", "ICG")):
+        return "combinational logic"
     raise Failure(f"cannot classify instance {name} ({master})")
 
 
@@ -175,6 +183,7 @@ def main():
     parser.add_argument("--title", default="Workload power by class (mW)")
     parser.add_argument("--power-only", action="store_true")
     parser.add_argument("--limits", required=True, help="limits file with the specification's SRAM power")
+    parser.add_argument("--base-flow", help="for a functional ECO's layout, the flow folder of the layout it started from")
     args = parser.parse_args()
 
     # The specification's SRAM power in mW, by master, from the grade's limits.
@@ -444,17 +453,28 @@ def main():
     first_stage = {}
     previous = set()
     rows = []
-    stages = [stage for stage in STAGES
-              if stage not in OPTIONAL_STAGES or os.path.exists(os.path.join(args.flow, f"{stage}.v"))]
-    stage_sets = {stage: stage_names(os.path.join(args.flow, f"{stage}.v")) for stage in stages}
+    # A functional ECO's layout takes the stages of the layout that it
+    # started from, then its own ECO stage and final netlist.
+    if args.base_flow:
+        stage_files = [(stage, os.path.join(args.base_flow, f"{stage}.v"), os.path.join(args.base_flow, "logs", f"{stage}.log"))
+                       for stage in STAGES
+                       if stage not in OPTIONAL_STAGES or os.path.exists(os.path.join(args.base_flow, f"{stage}.v"))]
+        stage_files += [("functional ECO", os.path.join(args.flow, "eco.v"), os.path.join(args.flow, "logs", "eco_function.log")),
+                        ("ECO final", os.path.join(args.flow, "final.v"), os.path.join(args.flow, "logs", "final.log"))]
+    else:
+        stage_files = [(stage, os.path.join(args.flow, f"{stage}.v"), os.path.join(args.flow, "logs", f"{stage}.log"))
+                       for stage in STAGES
+                       if stage not in OPTIONAL_STAGES or os.path.exists(os.path.join(args.flow, f"{stage}.v"))]
+    stages = [stage for stage, _, _ in stage_files]
+    stage_sets = {stage: stage_names(path) for stage, path, _ in stage_files}
+    stage_logs = {stage: log for stage, _, log in stage_files}
     for stage in stages:
         present = {name for name in stage_sets[stage] if name.startswith("hold") and re.match(r"hold\d+$", name)}
         added = present - previous
         removed = previous - present
         for name in added:
             first_stage.setdefault(name, stage)
-        log = os.path.join(args.flow, "logs", f"{stage}.log")
-        logged = log_hold_inserts(log)
+        logged = log_hold_inserts(stage_logs[stage])
         if added or removed or logged or stages.index(stage) >= stages.index("place"):
             kept = len([name for name in added if name in insts])
             rows.append([stage, len(added), len(removed), kept, logged])
