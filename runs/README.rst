@@ -316,3 +316,21 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 router violations, DRC passed
      - 43,835 cells without fill and taps
 
+   * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, equivalence tries 2 and 3 and the product's exhaustive comparison, both grades
+     - 41f8b80 (comparison at 60e4449)
+     - sign-off equiv alone; own comparison of the member-b product
+     -
+     -
+     -
+     -
+     -
+     - 13 bits undecided with either reference; 13 registers equal for all 2^29 inputs
+   * - `Release 1.4 <release_1.4.rst>`_, make signoff and the release runs of both grades
+     - 41f8b80
+     - whole sign-off of release 1.3 and ECO layouts, release bars, views read back, both grades
+     - +17.9 and +16.0 (sign-off, ECO)
+     - 0
+     - +4.8 and +4.7 (sign-off, ECO)
+     - 0 after detailed route
+     - 0
+     - 40,064 and 43,831 placed cells (ECO)

@@ -228,10 +228,10 @@ release 1.3 runs). Timing by path class is from ``make path-classes`` and
      - 872
      - 920
    * - SLVT cells (share, own check)
-     - 521 (0.74 percent)
-     - 568 (0.77 percent)
-     - 1,746 (2.26 percent)
-     - 1,867 (2.39 percent)
+     - 295 (0.74 percent)
+     - 308 (0.77 percent)
+     - 981 (2.26 percent)
+     - 1,048 (2.39 percent)
    * - Setup at SS, worst (class)
      - +20.2 (evaluator scaling)
      - +17.9 (evaluator scaling)
@@ -275,8 +275,49 @@ release 1.3 runs). Timing by path class is from ``make path-classes`` and
 
 Power on the workload, as sign-off gives it with the SRAMs' own Liberty
 power added to the assumed figure: 28.0 mW (1.0 GHz, release 1.3 28.0 mW)
-and 35.3 mW (1.2 GHz, release 1.3 35.2 mW). The split by class and the power
-at rest (``make eco-breakdown``, ``make eco-idle-power``) were not run.
+and 35.3 mW (1.2 GHz, release 1.3 35.2 mW). The block's own cells, split
+by ``make eco-breakdown`` from each ECO configuration's recorded sign-off
+run, and at rest by ``make eco-idle-power`` (the routed ECO netlist
+simulated with both clocks running and no traffic), against release 1.3's
+``make breakdown`` and ``make idle-power``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own cells (mW)
+     - 1.0 GHz, 1.3
+     - 1.0 GHz, ECO
+     - 1.2 GHz, 1.3
+     - 1.2 GHz, ECO
+   * - Workload, all own cells
+     - 5.516
+     - 5.557
+     - 8.376
+     - 8.441
+   * - Workload, clock network
+     - 2.737
+     - 2.765
+     - 4.927
+     - 4.969
+   * - Workload, SoC figure (SRAMs as assumed)
+     - 16.5
+     - 16.6
+     - 21.6
+     - 21.6
+   * - At rest, all own cells
+     - 1.494
+     - 1.516
+     - 3.481
+     - 3.532
+
+The ECO adds 0.041 and 0.065 mW on the workload, most of it in the clock
+network (the 42 new flops' clock pins, the new gate and the copies of
+clock drivers), and 0.022 and 0.051 mW at rest. Hold buffers by stage in
+the ECO's breakdown: the functional ECO stage added 32 (1.0 GHz) and 49
+(1.2 GHz) and removed one that only fed removed logic; of the 1.0 GHz
+ones, 14 serve register D pins, 10 scan hops across gates, 3 logic into
+register D, 2 logic into scan inputs, 2 scan hops from logic and 1 a scan
+hop across copies of one gate.
 
 Sign-off of the ECO configurations (``signoff run signoff/gre_eco.toml
 --record`` and ``signoff/gre_1g2_eco.toml --record`` on the layouts above):
@@ -345,9 +386,13 @@ With one XOR gate of the routed cone made an XNOR (``make
 eco-cone-check-fails``) it found 6 of the 13 registers different and
 failed, each with an input value that shows it.
 
-Not made: the view read-back of the ECO views, the release runs from a
-clean checkout and ``--release``. The ECO LEFs equal the release 1.3 LEFs
-in size, pins and macro places (``make eco-check-pins``, both grades).
+The ECO LEFs equal the release 1.3 LEFs in size, pins and macro places
+(``make eco-check-pins``, both grades). The view read-back of the ECO views,
+the release runs from a clean checkout and ``--release`` are in
+``runs/release_1.4.rst``: the same verdicts and figures on a clean build,
+``SIGNOFF OPEN`` for each ECO configuration with the open item listed, and
+``SIGNOFF FAIL ... failed: equiv`` in the release runs, which take no open
+item.
 
 Goals against their derivation, as sign-off counts them: cells added 391
 and 470 against 460 and 470; removed 32 and 35 against 100; resized and
