@@ -33,7 +33,7 @@ help:
 # CI
 test: ci
 
-ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade eco-ci
+ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade eco-pair-proof eco-pair-proof-fails eco-ci
 
 # The 1.2 GHz grade in CI: its bench at its own period, its synthesis and its
 # layout to global placement with the flow's checks and the early sign-off.

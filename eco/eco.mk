@@ -122,6 +122,7 @@ eco_check_make = $(eco_make) CHECKS_BUILD=$(ECO_CHECKS_BUILD) SYNTH_DIR=$(ECO_SY
 eco-own-checks: $(ECO_BUILD)/final.odb
 	@status=0; $(eco_check_make) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-cone-check || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-pair-proof || status=1; \
 	if [ $$status = 0 ]; then echo "PASS own checks"; else echo "FAIL own checks: see the lines above"; exit 1; fi
 
 # The member-b product keeps release 1.3's cells in the ECO layout, and the
@@ -143,6 +144,37 @@ eco-cone-check-fails: $(ECO_BUILD)/final.odb
 	@if $(eco_cone_compare) --swap-master XOR2x:XNOR2x --out $(ECO_CHECKS_BUILD)/cone_compare_fails.rpt; then \
 	  echo "the cone comparison passed a netlist with an XOR gate made XNOR"; exit 1; fi
 	@grep -q '^DIFFERS' $(ECO_CHECKS_BUILD)/cone_compare_fails.rpt && echo "PASS eco-cone-check-fails: the planted gate is found"
+
+# A ranked pair carries position c = 0: the evaluator hands a pair on with
+# c = 0, and the ranker moves position and triple bit as one group (two
+# induction proofs, with a cover each that reaches a ranked pair). The result
+# transmitter's triple bit then decides a pair's third UE only where c = 0,
+# so its terms for the other positions cannot change a reply. The -fails
+# target drops each of the ranker proof's two assumptions, and both must fail.
+SBY ?= sby
+ECO_FORMAL_DIR := build/formal
+ECO_PAIR_TASKS := evaluator ranker evaluator_cover ranker_cover
+ECO_PAIR_FAULTS := fault_pair fault_short
+eco_pair_run = $(SBY) -f eco/formal/pair_position.sby $(1) -d $(ECO_FORMAL_DIR)/pair_position_$(1) \
+  > $(ECO_FORMAL_DIR)/pair_position_$(1).log 2>&1
+
+.PHONY: eco-pair-proof eco-pair-proof-fails
+eco-pair-proof: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_FORMAL_DIR)
+	@status=0; for task in $(ECO_PAIR_TASKS); do \
+	  $(call eco_pair_run,$$task); \
+	  if [ $$? -eq 0 ] && grep -q '^PASS' $(ECO_FORMAL_DIR)/pair_position_$$task/status; then echo "pass  $$task"; \
+	  else echo "FAIL  $$task ($(ECO_FORMAL_DIR)/pair_position_$$task.log)"; status=1; fi; \
+	done; exit $$status
+
+eco-pair-proof-fails: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_FORMAL_DIR)
+	@status=0; for task in $(ECO_PAIR_FAULTS); do \
+	  $(call eco_pair_run,$$task); \
+	  if grep -q '^FAIL' $(ECO_FORMAL_DIR)/pair_position_$$task/status \
+	     && grep -q 'Assert failed' $(ECO_FORMAL_DIR)/pair_position_$$task.log; then echo "pass  $$task fails the proof"; \
+	  else echo "FAIL  $$task did not fail the proof ($(ECO_FORMAL_DIR)/pair_position_$$task.log)"; status=1; fi; \
+	done; exit $$status
 
 eco-views-check: $(ECO_BUILD)/final.odb
 	$(eco_check_make) VIEWS_CHECK_DIR=build/views_check_eco$(grade_tag) views-check
