@@ -146,32 +146,45 @@ eco-cone-check-fails: $(ECO_BUILD)/final.odb
 	@grep -q '^DIFFERS' $(ECO_CHECKS_BUILD)/cone_compare_fails.rpt && echo "PASS eco-cone-check-fails: the planted gate is found"
 
 # A ranked pair carries position c = 0: the evaluator hands a pair on with
-# c = 0, and the ranker moves position and triple bit as one group (two
-# induction proofs, with a cover each that reaches a ranked pair). The result
+# c = 0, and the ranker moves position and triple bit as one group (proofs by
+# reachability, with a cover each that reaches a ranked pair). The result
 # transmitter's triple bit then decides a pair's third UE only where c = 0,
 # so its terms for the other positions cannot change a reply. The -fails
-# target drops each of the ranker proof's two assumptions, and both must fail.
+# target drops each of the ranker proof's two assumptions, and the
+# evaluator's rule from the third proof, and each must fail.
+# The third proof runs the ranker into the transmitter and into a copy of it
+# with sign-off's mutant 26 (made below from the patched RTL), and finds the
+# same result stream from both.
 SBY ?= sby
 ECO_FORMAL_DIR := build/formal
-ECO_PAIR_TASKS := evaluator ranker evaluator_cover ranker_cover
-ECO_PAIR_FAULTS := fault_pair fault_short
-eco_pair_run = $(SBY) -f eco/formal/pair_position.sby $(1) -d $(ECO_FORMAL_DIR)/pair_position_$(1) \
-  > $(ECO_FORMAL_DIR)/pair_position_$(1).log 2>&1
+ECO_PAIR_TASKS := evaluator ranker reply evaluator_cover ranker_cover reply_cover
+ECO_PAIR_FAULTS := fault_pair fault_short fault_reply
+ECO_MUTANT_26 := $(ECO_FORMAL_DIR)/gre_res_tx_m26.sv
+
+$(ECO_MUTANT_26): $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@tmp=$@.$$$$; \
+	sed -e "s/^module gre_res_tx #(/module gre_res_tx_m26 #(/" \
+	  -e "s/if (rank_triple\[g\] && pos_c == 4'(k)) begin/if (((g == 2 \&\& k == 13) ? 1'b1 : rank_triple[g]) \&\& pos_c == 4'(k)) begin/" \
+	  $(ECO_SRC)/rtl/gre_res_tx.sv > $$tmp; \
+	test "$$(diff $(ECO_SRC)/rtl/gre_res_tx.sv $$tmp | grep -c '^>')" = 2 || { rm -f $$tmp; echo "mutant 26 does not apply"; exit 1; }; \
+	mv $$tmp $@
 
 .PHONY: eco-pair-proof eco-pair-proof-fails
-eco-pair-proof: $(ECO_SRC)/applied
+# The tasks run side by side, each on one core.
+eco-pair-proof: $(ECO_SRC)/applied $(ECO_MUTANT_26)
 	@mkdir -p $(ECO_FORMAL_DIR)
-	@status=0; for task in $(ECO_PAIR_TASKS); do \
-	  $(call eco_pair_run,$$task); \
-	  if [ $$? -eq 0 ] && grep -q '^PASS' $(ECO_FORMAL_DIR)/pair_position_$$task/status; then echo "pass  $$task"; \
+	@for task in $(ECO_PAIR_TASKS); do ( $(call eco_pair_run,$$task) ) & done; wait; \
+	status=0; for task in $(ECO_PAIR_TASKS); do \
+	  if grep -q '^PASS' $(ECO_FORMAL_DIR)/pair_position_$$task/status 2>/dev/null; then echo "pass  $$task"; \
 	  else echo "FAIL  $$task ($(ECO_FORMAL_DIR)/pair_position_$$task.log)"; status=1; fi; \
 	done; exit $$status
 
-eco-pair-proof-fails: $(ECO_SRC)/applied
+eco-pair-proof-fails: $(ECO_SRC)/applied $(ECO_MUTANT_26)
 	@mkdir -p $(ECO_FORMAL_DIR)
-	@status=0; for task in $(ECO_PAIR_FAULTS); do \
-	  $(call eco_pair_run,$$task); \
-	  if grep -q '^FAIL' $(ECO_FORMAL_DIR)/pair_position_$$task/status \
+	@for task in $(ECO_PAIR_FAULTS); do ( $(call eco_pair_run,$$task) ) & done; wait; \
+	status=0; for task in $(ECO_PAIR_FAULTS); do \
+	  if grep -q '^FAIL' $(ECO_FORMAL_DIR)/pair_position_$$task/status 2>/dev/null \
 	     && grep -q 'Assert failed' $(ECO_FORMAL_DIR)/pair_position_$$task.log; then echo "pass  $$task fails the proof"; \
 	  else echo "FAIL  $$task did not fail the proof ($(ECO_FORMAL_DIR)/pair_position_$$task.log)"; status=1; fi; \
 	done; exit $$status
