@@ -98,7 +98,7 @@ export FLOW_TOOL_HOOK
 
 # TOOL CHECK
 # Every command that the build calls must be installed; a missing one fails.
-TOOL_COMMANDS := $(GATESYN) $(PNR) $(POPPY) $(EQCHECK) $(OPENROAD) verilator yosys klayout signoff python3
+TOOL_COMMANDS := $(GATESYN) $(PNR) $(POPPY) $(EQCHECK) $(OPENROAD) verilator yosys yosys-abc sby yices-smt2 klayout signoff python3
 .PHONY: tools-check
 tools-check:
 	@for command in $(TOOL_COMMANDS); do \
