@@ -170,6 +170,9 @@ $(ECO_MUTANT_26): $(ECO_SRC)/applied
 	test "$$(diff $(ECO_SRC)/rtl/gre_res_tx.sv $$tmp | grep -c '^>')" = 2 || { rm -f $$tmp; echo "mutant 26 does not apply"; exit 1; }; \
 	mv $$tmp $@
 
+eco_pair_run = $(SBY) -f eco/formal/pair_position.sby $(1) -d $(ECO_FORMAL_DIR)/pair_position_$(1) \
+  > $(ECO_FORMAL_DIR)/pair_position_$(1).log 2>&1
+
 .PHONY: eco-pair-proof eco-pair-proof-fails
 # The tasks run side by side, each on one core.
 eco-pair-proof: $(ECO_SRC)/applied $(ECO_MUTANT_26)
