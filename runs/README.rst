@@ -334,3 +334,21 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - 40,064 and 43,831 placed cells (ECO)
+   * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, equivalence try 1 again, both grades
+     - 41f8b80 (release build)
+     - sign-off equiv alone, signoff 1.6d, a later session
+     -
+     -
+     -
+     -
+     -
+     - the same 13 bits undecided (1,452 s and 1,374 s)
+   * - `ECO, pair-correlation limit <eco_corr_limit.rst>`_, survivor 26 of the mutants check
+     - cc8c95e
+     - proofs on the patched RTL (evaluator, ranker, transmitter against a copy with the mutant); three faults
+     -
+     -
+     -
+     -
+     -
+     - mutant proved unable to change a reply from reset (sets of eight groups or more assumed); each fault fails

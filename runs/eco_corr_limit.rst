@@ -360,6 +360,11 @@ Three tries to have sign-off prove them:
    the reference (1.0 GHz ECO layout, 1,501 s) left the same 13 bits
    undecided. Not kept.
 
+4. The first try again, at the start of the next working session, with the
+   same sign-off version (1.6d): ``signoff run --only equiv`` on the release
+   build of commit 41f8b80 left the same 13 bits undecided on both grades
+   (1,452 s and 1,374 s).
+
 Not taken: a reference made from release 1.3's synthesized netlist with the
 ECO's change applied. The check would then pass because the layout and the
 reference share the product's structure, which moves the product's proof
@@ -385,6 +390,65 @@ read from the kit's Liberty. That is a complete proof for these bits:
 With one XOR gate of the routed cone made an XNOR (``make
 eco-cone-check-fails``) it found 6 of the 13 registers different and
 failed, each with an input value that shows it.
+
+Survivor 26 of the mutants check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check on both ECO configurations caught 27 of 30 mutants. Two
+survivors, 8 and 23, survive in release 1.3 too and need an illegal reset
+order. The third, 26, is new in this draw (``gre_res_tx.sv`` line 95,
+``rank_triple[2]`` stuck at 1 in ``rank_triple[g] && pos_c == 4'(k)``). The
+mutated netlist that the check simulates (``mutants/mutated.v`` of its run)
+ties the bit in one term of the loop only, the term for position 13
+(``pos_c == 4'hd``): a group ranked third that is a pair would show
+candidate 13's UE as its third member if its position c were 13.
+
+A pair never carries c = 13. The evaluator hands a pair on with c = 0
+(its output stage loads ``out_pos_c`` with 0 where the group is not a
+triple), and the ranker moves the triple bit and the positions only as one
+group, so every entry that it shows is a triple or has c = 0. The mutant
+therefore cannot change a reply from reset in functional operation, and no
+test can catch it. The first account of it in the release record (a pair
+would show candidate 0's UE) read the RTL line, not the mutated netlist.
+With the triple bit of group 2 tied to 1 in every term, a copy of the
+patched RTL does fail the patched bench (write_timing, limit_zero,
+limit_edge, limit_triple and limit_change, each on a pair ranked third;
+Verilator, seeds as in the bench list).
+
+``make eco-pair-proof`` proves it on the patched RTL with sby (harnesses in
+``eco/formal/pair_position.sv``, scan enable held at 0, each run starting in
+reset, property-directed reachability in ABC), in three steps, and shows
+with a cover each that the proved states are reached:
+
+.. code-block:: text
+
+   pass  evaluator        every group handed on after reset is a triple or has c = 0
+   pass  ranker           every entry shown while rank_valid is high is a triple or has c = 0
+   pass  reply            the transmitter and its copy with mutant 26 send the same stream
+   pass  evaluator_cover  a pair handed on with position b other than 0 (step 13)
+   pass  ranker_cover     rank_valid with a pair in entry 2 (step 31)
+   pass  reply_cover      a pair sent as beat 2 of a reply (step 39)
+
+The ranker's and the reply's proofs assume the evaluator's rule on the
+ranker's input (proved by the first) and at least eight groups in a set
+before its last; the second assumption is not proved, and rests on the
+sequencer, which gives 10 groups at n = 4, the smallest legal set. The
+mutant copy is made from the patched RTL by ``make``, which fails if the
+change does not apply. The reply proof compares the valid, the ready
+outputs, and the data and last bit of every beat while valid is high, so a
+reply's data are compared as the bench reads them. The six tasks took
+1 minute 44 s side by side (the reply proof about 95 s).
+
+``make eco-pair-proof-fails`` drops the evaluator's rule from the ranker's
+proof, and the eight-group floor from the ranker's and the reply's, and
+each then fails with a trace (the reply's at step 25, 117 s, where a reply
+of a short set sends an entry from before the reset that is a pair at
+position 13). The equivalence tool of the tool notes, run on the mutated
+RTL against the patched RTL's netlist, gave no answer (``tools/README.rst``).
+
+So survivor 26 is equivalent in functional operation from reset, given
+sets of at least eight groups, and no test can catch it. The mutants check still counts it as a survivor (its
+report: 0 others proved equivalent).
 
 The ECO LEFs equal the release 1.3 LEFs in size, pins and macro places
 (``make eco-check-pins``, both grades). The view read-back of the ECO views,

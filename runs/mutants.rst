@@ -43,3 +43,18 @@ Two survivors remain, and no test can reach them:
   changes the register only while no read is in flight, when every use of it
   is masked by its stage's valid flag. The check's proof ran out of time on
   it, so it counts as a survivor rather than as proved.
+
+The ECO configurations of release 1.4
+-------------------------------------
+
+Runs: the recorded sign-off runs of ``signoff/gre_eco.toml`` and
+``signoff/gre_1g2_eco.toml`` and their release runs (``runs/release_1.4.rst``),
+on the patched RTL and bench. Both caught 27 of 30 mutants and all 20 control
+mutants. Survivors 8 and 23 are those of release 1.2 and 1.3 (an illegal
+reset order reaches them). Survivor 26 ties the transmitter's triple bit of
+the group ranked third to 1 in its term for position 13 only, which a pair
+never reaches, since a ranked pair carries position c = 0. ``make
+eco-pair-proof`` proves that for the evaluator and the ranker
+(``runs/eco_corr_limit.rst``, Survivor 26 of the mutants check); the
+transmitter's part rests on reading its RTL. No test can catch it, so it
+stays a survivor of the check.

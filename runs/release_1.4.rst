@@ -154,3 +154,24 @@ every check and target holds but the equivalence proof of the member-b
 product's 13 bits, which ``signoff/pending`` lists and the own comparison
 above stands in for. Release 1.3's layouts, signed off, stay buildable from
 the same tree.
+
+After the release
+-----------------
+
+Later commits change no layout, layout script, configuration, patch or
+limit, so the runs above stand for them. What they add:
+
+- Survivor 26 of the mutants check, described above as a test not yet
+  written, is equivalent: the check's mutated netlist ties the triple bit
+  in the term for position 13 only, and a ranked pair carries position
+  c = 0. ``make eco-pair-proof`` (part of the ECO's own checks and of CI)
+  proves that the transmitter and a copy with the mutant send the same
+  stream from reset, given the evaluator's rule, which it proves too, and
+  sets of at least eight groups, which it assumes; ``make
+  eco-pair-proof-fails`` shows each dropped assumption failing the proof
+  (``runs/eco_corr_limit.rst``, Survivor 26 of the mutants check). These
+  targets ran on the working build's patched sources, which the same
+  patches make; ``make signoff`` at commit 41f8b80 did not run them.
+- ``signoff run --only equiv`` on this release build, in a later session
+  with the same sign-off version (1.6d), left the same 13 bits undecided on
+  both grades (1,452 s and 1,374 s). The item stays open.
