@@ -352,3 +352,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      -
      -
      - mutant proved unable to change a reply from reset (sets of eight groups or more assumed); each fault fails
+   * - `Release 1.4 <release_1.4.rst>`_, make signoff again with the ECO's newer own checks, both grades
+     - ac1e7e5
+     - whole sign-off of release 1.3 and ECO layouts, own checks with the cone comparison and the pair-position proofs, views read back
+     - +17.9 and +16.0 (sign-off, ECO)
+     - 0
+     - +4.8 and +4.7 (sign-off, ECO)
+     - 0 after detailed route
+     - 0
+     - the same netlists and DEFs as the release runs; equiv open as before

@@ -175,3 +175,34 @@ limit, so the runs above stand for them. What they add:
 - ``signoff run --only equiv`` on this release build, in a later session
   with the same sign-off version (1.6d), left the same 13 bits undecided on
   both grades (1,452 s and 1,374 s). The item stays open.
+
+``make signoff`` at commit ac1e7e5
+----------------------------------
+
+Run: a fresh clone of commit ac1e7e5 beside the locked limits, with an
+empty ``build/`` and home folder, ``make signoff SIGNOFF_JOBS=4`` and ``make
+signoff GRADE=1g2 SIGNOFF_JOBS=4`` side by side (177 and 181 minutes). This
+commit's ECO own checks hold the member-b product's comparison and the
+pair-position proofs, which ``make signoff`` at 41f8b80 did not run. No
+``--release`` run followed; the release runs above stand.
+
+.. code-block:: text
+
+   SIGNOFF PASS gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS cone_compare: 13 registers equal for all 536870912 values of 29 inputs (91 s)
+   pass  evaluator / ranker / reply / evaluator_cover / ranker_cover / reply_cover
+   PASS own checks
+   OPEN  equiv        5 of 6 items passed, 2882 s
+   SIGNOFF OPEN gre_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+   SIGNOFF PASS gre_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS cone_compare: 13 registers equal for all 536870912 values of 29 inputs (77 s)
+   OPEN  equiv        5 of 6 items passed, 3307 s
+   SIGNOFF OPEN gre_1g2_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Both grades' synthesized netlists and routed DEFs, release 1.3's and the
+ECO's, equal those of the release runs above byte for byte; the record
+check passed 16 of 16 on all four runs; the own checks, the views check and
+the LEF compare passed on all four layouts. ``equiv`` left the same 13 bits
+undecided, with sign-off 1.6d.
+
