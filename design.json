@@ -70,7 +70,7 @@
       "+test=backpressure +seed=9",
       "+test=random +seed=10",
       "+test=codebook_replace +seed=11",
-      "+test=write_timing +seed=12"
+      "+test=write_timing +seed=12 +then=limit_reset,limit_zero,limit_edge,limit_triple,limit_repeat,limit_change,limit_midset,limit_access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,6 +36,7 @@ package gre_model_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h4752_4531;
   localparam bit [31:0] CTRL_DEFAULT = 32'h0000_0003;
+  localparam bit [12:0] CORR_LIMIT_DEFAULT = 13'h1FFF;
 
   virtual class gre_model;
 
@@ -222,9 +223,11 @@ package gre_model_pkg;
     endfunction
 
     // Scores every group of a set and ranks the best eight. Entries and beams are per
-    // candidate, and the beam of a candidate without a valid entry must be zero.
+    // candidate, and the beam of a candidate without a valid entry must be zero. A group
+    // with any pair correlation above the limit scores 0.
     static function reply_t evaluate_set(int n, bit [7:0] tag, ue_list_t ue, candidate_entries_t entry,
-                                            candidate_beams_t beam, sinr_table_t sinr_table);
+                                            candidate_beams_t beam, sinr_table_t sinr_table,
+                                            bit [12:0] corr_limit = CORR_LIMIT_DEFAULT);
       reply_t reply;
       bit [12:0] corr [MAX_CANDIDATES][MAX_CANDIDATES];
       bit [15:0] sinr [MAX_CANDIDATES];
@@ -244,16 +247,20 @@ package gre_model_pkg;
       for (int g = 0; g < groups; g++) begin
         group_t group = group_at(n, g);
         int total;
+        bit cut;
         taken[g] = 0;
         if (group.triple) begin
           total = member_rate(sinr[group.a], member_factor(corr[group.a][group.b] + corr[group.a][group.c]))
                 + member_rate(sinr[group.b], member_factor(corr[group.a][group.b] + corr[group.b][group.c]))
                 + member_rate(sinr[group.c], member_factor(corr[group.a][group.c] + corr[group.b][group.c]));
+          cut = corr[group.a][group.b] > corr_limit || corr[group.a][group.c] > corr_limit ||
+                corr[group.b][group.c] > corr_limit;
         end else begin
           total = member_rate(sinr[group.a], member_factor(corr[group.a][group.b]))
                 + member_rate(sinr[group.b], member_factor(corr[group.a][group.b]));
+          cut = corr[group.a][group.b] > corr_limit;
         end
-        score[g] = 16'(total);
+        score[g] = cut ? 16'd0 : 16'(total);
       end
 
       for (int p = 0; p < REPLY_BEATS; p++) begin

@@ -10,6 +10,14 @@ module gre_model_test;
     end
   endtask
 
+  // Score of a group in a reply, or -1 if the reply does not list it.
+  function automatic int group_score(reply_t reply, int index);
+    for (int p = 0; p < REPLY_BEATS; p++)
+      if (reply[p][25:16] == index)
+        return reply[p][15:0];
+    return -1;
+  endfunction
+
   task automatic run_checks();
     // ELEMENT NORM OF THE STANDARD CODEBOOK
     for (int i1 = 0; i1 < 256; i1++) begin
@@ -106,6 +114,60 @@ module gre_model_test;
       expect_equal("pair members", reply[4][47:32], {8'd11, 8'd10});
       expect_equal("tag", reply[7][63:56], 8'h5A);
       expect_equal("position", reply[7][30:28], 7);
+    end
+
+    // CORRELATION LIMIT
+    // X and Y share beam 0 one co-phase step apart (corr 2048), Z is on the orthogonal
+    // beam 4 and W has no entry. Each order puts the correlated pair in another place
+    // of triple (0,1,2), group 3.
+    begin
+      int order [3][4] = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{2, 0, 1, 3}};
+      bit [63:0] beat [4];
+      beam_t base [4];
+      ue_list_t ue;
+      candidate_entries_t entry;
+      candidate_beams_t beam;
+      reply_t open_reply;
+      beat[0] = gre_model::report_beat(8'd20, 8'd0, 2'd0, 2'd0, 4'd15);
+      beat[1] = gre_model::report_beat(8'd21, 8'd0, 2'd1, 2'd0, 4'd12);
+      beat[2] = gre_model::report_beat(8'd22, 8'd4, 2'd0, 2'd0, 4'd9);
+      base[0] = gre_model::standard_beam(0);
+      base[1] = base[0];
+      base[2] = gre_model::standard_beam(4);
+      base[3] = '0;
+      foreach (order[o]) begin
+        for (int k = 0; k < MAX_CANDIDATES; k++) begin
+          int member = (k < 4) ? order[o][k] : 3;
+          ue[k] = 8'(20 + member);
+          entry[k] = (member < 3) ? gre_model::report_entry(beat[member]) : '0;
+          beam[k] = base[member];
+        end
+        open_reply = gre_model::evaluate_set(4, 8'd1, ue, entry, beam, SINR_DEFAULT);
+        expect_equal($sformatf("order %0d limit 8191 is no limit", o),
+                     gre_model::evaluate_set(4, 8'd1, ue, entry, beam, SINR_DEFAULT, 13'd8191) == open_reply, 1);
+        expect_equal($sformatf("order %0d triple passes at the limit", o),
+                     group_score(gre_model::evaluate_set(4, 8'd1, ue, entry, beam, SINR_DEFAULT, 13'd2048), 3),
+                     group_score(open_reply, 3));
+        expect_equal($sformatf("order %0d triple cut one below", o),
+                     group_score(gre_model::evaluate_set(4, 8'd1, ue, entry, beam, SINR_DEFAULT, 13'd2047), 3) <= 0, 1);
+        expect_equal($sformatf("order %0d triple scores", o), group_score(open_reply, 3) > 0, 1);
+      end
+
+      // order X, Y, Z, W at limit 0: only the pairs of Z with X and Y, and of W
+      // with each, pass
+      for (int k = 0; k < MAX_CANDIDATES; k++) begin
+        int member = (k < 4) ? k : 3;
+        ue[k] = 8'(20 + member);
+        entry[k] = (member < 3) ? gre_model::report_entry(beat[member]) : '0;
+        beam[k] = base[member];
+      end
+      open_reply = gre_model::evaluate_set(4, 8'd1, ue, entry, beam, SINR_DEFAULT, 13'd0);
+      expect_equal("limit 0 best group", open_reply[0][25:16], 1);
+      expect_equal("limit 0 second group", open_reply[1][25:16], 8);
+      expect_equal("limit 0 triple (0,1,2) cut", group_score(open_reply, 3) <= 0, 1);
+      expect_equal("limit 0 triple (0,2,3) passes", group_score(open_reply, 8), group_score(open_reply, 1));
+      expect_equal("limit 0 pair (0,1) last", open_reply[7][25:16], 0);
+      expect_equal("limit 0 pair (0,1) cut", open_reply[7][15:0], 0);
     end
 
     // ERROR REPLY

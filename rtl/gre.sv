@@ -108,6 +108,7 @@ module gre #(
   logic         settings_req;
   logic [1:0]   settings_ctrl;
   logic [255:0] settings_sinr;
+  logic [12:0]  settings_corr_limit;
   logic         settings_ack;
   logic         commit_req;
   logic [7:0]   commit_index;
@@ -144,6 +145,7 @@ module gre #(
     .settings_req  (settings_req),
     .settings_ctrl (settings_ctrl),
     .settings_sinr (settings_sinr),
+    .settings_corr_limit (settings_corr_limit),
     .settings_ack  (settings_ack),
     .commit_req    (commit_req),
     .commit_index  (commit_index),
@@ -237,6 +239,7 @@ module gre #(
   logic [2*N-1:0]  cand_i2;
   logic            set_start;
   logic [4:0]      set_n;
+  logic [12:0]     set_corr_limit;
   logic            engine_busy;
   logic            rank_taken;
   logic [7:0]      set_tag;
@@ -256,6 +259,7 @@ module gre #(
     .settings_req  (settings_req),
     .settings_ctrl (settings_ctrl),
     .settings_sinr (settings_sinr),
+    .settings_corr_limit (settings_corr_limit),
     .settings_ack  (settings_ack),
     .enable        (enable),
     .swap_on_tlast (swap_on_tlast),
@@ -279,6 +283,7 @@ module gre #(
     .cand_i2       (cand_i2),
     .set_start     (set_start),
     .set_n         (set_n),
+    .set_corr_limit (set_corr_limit),
     .engine_busy   (engine_busy),
     .rank_taken    (rank_taken),
     .set_tag       (set_tag),
@@ -457,6 +462,7 @@ module gre #(
     .corr_ac    (corr_ac),
     .corr_bc    (corr_bc),
     .cand_sinr  (cand_sinr),
+    .corr_limit (set_corr_limit),
     .out_valid  (eval_valid),
     .out_last   (eval_last),
     .out_triple (eval_triple),

@@ -35,6 +35,7 @@ module gre_csr #(
   output logic         settings_req,
   output logic [1:0]   settings_ctrl,
   output logic [255:0] settings_sinr,
+  output logic [12:0]  settings_corr_limit,
   input  logic         settings_ack,
 
   // CODEBOOK COMMIT
@@ -80,6 +81,7 @@ module gre_csr #(
   logic [7:0]   cb_index_q;
   logic [255:0] cb_data_q;
   logic [255:0] sinr_q;
+  logic [12:0]  corr_limit_q;
   logic         settings_req_q;
   logic         commit_req_q;
 
@@ -96,6 +98,7 @@ module gre_csr #(
   assign settings_req  = settings_req_q;
   assign settings_ctrl = ctrl_q;
   assign settings_sinr = sinr_q;
+  assign settings_corr_limit = corr_limit_q;
   assign commit_req    = commit_req_q;
   assign commit_index  = cb_index_q;
   assign commit_data   = cb_data_q;
@@ -115,6 +118,7 @@ module gre_csr #(
   logic write_is_cb_index;
   logic write_is_cb_data;
   logic write_is_sinr;
+  logic write_is_corr_limit;
   logic write_error;
   logic write_settings;
   logic write_commit;
@@ -124,9 +128,11 @@ module gre_csr #(
   assign write_is_cb_index = write_word_q == 14'd4;
   assign write_is_cb_data  = write_word_q[13:3] == 11'd1;
   assign write_is_sinr     = write_word_q[13:4] == 10'd1;
+  assign write_is_corr_limit = write_word_q == 14'd5;
 
-  assign write_error    = (write_strb_q != 4'hF) | ~(write_is_ctrl | write_is_cb_index | write_is_cb_data | write_is_sinr);
-  assign write_settings = ~write_error & (write_is_ctrl | write_is_sinr);
+  assign write_error    = (write_strb_q != 4'hF)
+                        | ~(write_is_ctrl | write_is_cb_index | write_is_cb_data | write_is_sinr | write_is_corr_limit);
+  assign write_settings = ~write_error & (write_is_ctrl | write_is_sinr | write_is_corr_limit);
   assign write_commit   = ~write_error & write_is_cb_data & (write_word_q[2:0] == 3'd7);
 
   // A core-bound write waits for an open core and for the acknowledge of the
@@ -311,6 +317,24 @@ module gre_csr #(
     end
   end
 
+  // PAIR-CORRELATION LIMIT
+  logic corr_limit_clk;
+
+  gre_clock_gate u_gate_corr_limit (
+    .clk         (clk),
+    .enable      ((register_write & write_is_corr_limit) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (corr_limit_clk)
+  );
+
+  always_ff @(posedge corr_limit_clk) begin
+    if (!rst_n) begin
+      corr_limit_q <= 13'h1FFF;
+    end else begin
+      corr_limit_q <= write_data_q[12:0];
+    end
+  end
+
   // READ CHANNEL
   logic [31:0] read_value;
   logic        read_error;
@@ -328,6 +352,8 @@ module gre_csr #(
       read_value = 32'(NUM_CANDIDATES);
     end else if (read_word_q == 14'd4) begin
       read_value = {24'd0, cb_index_q};
+    end else if (read_word_q == 14'd5) begin
+      read_value = {19'd0, corr_limit_q};
     end else if (read_word_q[13:3] == 11'd1) begin
       read_value = cb_data_q[32*read_word_q[2:0] +: 32];
     end else if (read_word_q[13:4] == 10'd1) begin

@@ -12,6 +12,7 @@ module gre_fetch #(
   input  logic                         settings_req,
   input  logic [1:0]                   settings_ctrl,
   input  logic [255:0]                 settings_sinr,
+  input  logic [12:0]                  settings_corr_limit,
   output logic                         settings_ack,
   output logic                         enable,
   output logic                         swap_on_tlast,
@@ -43,6 +44,7 @@ module gre_fetch #(
   output logic [2*NUM_CANDIDATES-1:0]  cand_i2,
   output logic                         set_start,
   output logic [4:0]                   set_n,
+  output logic [12:0]                  set_corr_limit,
   input  logic                         engine_busy,
   input  logic                         rank_taken,
 
@@ -62,6 +64,7 @@ module gre_fetch #(
   logic         settings_ack_q;
   logic [1:0]   ctrl_q;
   logic [255:0] sinr_table_q;
+  logic [12:0]  corr_limit_q;
   logic         fetching_q;
   logic         settings_take;
   logic         settings_clk;
@@ -89,9 +92,11 @@ module gre_fetch #(
     if (!rst_n) begin
       ctrl_q       <= 2'b11;
       sinr_table_q <= SINR_DEFAULT;
+      corr_limit_q <= 13'h1FFF;
     end else begin
       ctrl_q       <= settings_ctrl;
       sinr_table_q <= settings_sinr;
+      corr_limit_q <= settings_corr_limit;
     end
   end
 
@@ -117,6 +122,7 @@ module gre_fetch #(
   logic [7:0]     set_tag_q;
   logic [4:0]     set_n_q;
   logic [8*N-1:0] set_ue_q;
+  logic [12:0]    set_corr_limit_q;
   logic           set_command_clk;
 
   gre_clock_gate u_gate_set_command (
@@ -132,9 +138,16 @@ module gre_fetch #(
     set_ue_q  <= cmd_ue_list;
   end
 
-  assign set_tag     = set_tag_q;
-  assign set_n       = set_n_q;
-  assign set_ue_list = set_ue_q;
+  // A settings transfer taken in the cycle of a start counts for the set, as
+  // it does for the SINR table, but has not reached the copy yet.
+  always_ff @(posedge set_command_clk) begin
+    set_corr_limit_q <= settings_take ? settings_corr_limit : corr_limit_q;
+  end
+
+  assign set_tag        = set_tag_q;
+  assign set_n          = set_n_q;
+  assign set_ue_list    = set_ue_q;
+  assign set_corr_limit = set_corr_limit_q;
 
   // REPORT READS
   logic          reading_q;

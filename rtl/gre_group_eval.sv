@@ -21,6 +21,7 @@ module gre_group_eval #(
   input  logic [12:0]                       corr_bc,
 
   input  logic [16*NUM_CANDIDATES-1:0]      cand_sinr,
+  input  logic [12:0]                       corr_limit,    // held for the set
 
   // SCORED GROUP TO THE RANKER
   output logic                              out_valid,
@@ -112,6 +113,20 @@ module gre_group_eval #(
     sinr_c2_q  <= sinr_c_q;
   end
 
+  // PAIR-CORRELATION LIMIT
+  // The compare runs beside the factors and its result follows the group to
+  // the rate stage, which loads 0 for each member. The product and the sum
+  // of the rates keep their paths.
+  logic              over_limit_1;
+  logic [STAGES-2:2] over_limit_q;
+
+  assign over_limit_1 = (corr_ac_q > corr_limit)
+                      | (triple_1 & ((corr_ab_q > corr_limit) | (corr_bc_q > corr_limit)));
+
+  always_ff @(posedge eval_clk) begin
+    over_limit_q <= {over_limit_q[STAGES-3:2], over_limit_1};
+  end
+
   // SCALED SINR
   // x = floor(s f / 4096) in Q8.8.
   logic [15:0] scaled_a_q, scaled_b_q, scaled_c_q;
@@ -126,21 +141,24 @@ module gre_group_eval #(
   logic [13:0] rate_a, rate_b, rate_c;
 
   gre_log2 u_log2_a (
-    .clk  (eval_clk),
-    .x    (scaled_a_q),
-    .rate (rate_a)
+    .clk   (eval_clk),
+    .x     (scaled_a_q),
+    .clear (over_limit_q[STAGES-2]),
+    .rate  (rate_a)
   );
 
   gre_log2 u_log2_b (
-    .clk  (eval_clk),
-    .x    (scaled_b_q),
-    .rate (rate_b)
+    .clk   (eval_clk),
+    .x     (scaled_b_q),
+    .clear (over_limit_q[STAGES-2]),
+    .rate  (rate_b)
   );
 
   gre_log2 u_log2_c (
-    .clk  (eval_clk),
-    .x    (scaled_c_q),
-    .rate (rate_c)
+    .clk   (eval_clk),
+    .x     (scaled_c_q),
+    .clear (over_limit_q[STAGES-2]),
+    .rate  (rate_c)
   );
 
   // GROUP SCORE

@@ -2,6 +2,7 @@
 module gre_log2 (
   input  logic        clk,
   input  logic [15:0] x,           // Q8.8
+  input  logic        clear,       // with exponent and index: the rate is 0
   output logic [13:0] rate         // Q4.10, two cycles after x
 );
 
@@ -74,7 +75,7 @@ module gre_log2 (
   end
 
   always_ff @(posedge clk) begin
-    rate <= {exponent_q, fraction};
+    rate <= clear ? 14'd0 : {exponent_q, fraction};
   end
 
 endmodule

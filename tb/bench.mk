@@ -10,7 +10,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # test:seed, one bench run each
 BENCH_RUNS := workload:1 correlation:2 range:3 cfg_reset:4 reset_phases:5 reset_length:6 \
-              epochs:7 malformed:8 backpressure:9 random:10 codebook_replace:11 write_timing:12
+              epochs:7 malformed:8 backpressure:9 random:10 codebook_replace:11 write_timing:12 \
+              limit_reset:13 limit_zero:14 limit_edge:15 limit_triple:16 limit_repeat:17 \
+              limit_change:18 limit_midset:19 limit_access:20
 BENCH_PERIOD_NS := 1
 
 BENCH_BUILD := build/tb

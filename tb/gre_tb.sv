@@ -53,9 +53,11 @@ module gre_tb;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string then_list;                      // more tests after the first, comma separated
   int seed = 1;
   realtime period = 1.0;
   longint cycle_limit = 200000;
+  longint cycle_base = 0;                // core cycle at which the running test began
   scoreboard board = new();
 
   // CLOCKS
@@ -91,7 +93,7 @@ module gre_tb;
   endfunction
 
   initial begin
-    wait (core_cycle >= cycle_limit);
+    wait (core_cycle - cycle_base >= cycle_limit);
     fail($sformatf("watchdog: run still going after %0d core cycles", cycle_limit));
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -477,6 +479,7 @@ module gre_tb;
 
   task automatic start_run();
     bit [31:0] value;
+    board.checks_enabled = 1'b0;
     board.reset_registers();
     board.reset_report_tables();
     board.reset_core_settings();
@@ -515,6 +518,21 @@ module gre_tb;
     board.test_name = test_name;
     $display("test %s seed %0d", test_name, seed);
     run_test();
+    if ($value$plusargs("then=%s", then_list)) begin
+      string name = "";
+      for (int i = 0; i <= then_list.len(); i++) begin
+        if (i == then_list.len() || then_list[i] == ",") begin
+          test_name = name;
+          board.test_name = name;
+          cycle_base = core_cycle;
+          $display("then test %s", name);
+          run_test();
+          name = "";
+        end else begin
+          name = {name, string'(then_list[i])};
+        end
+      end
+    end
     if (board.errors == 0 && board.replies_checked == 0)
       fail("no reply was checked");
     board.summary();

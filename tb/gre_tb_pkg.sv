@@ -7,6 +7,7 @@ package gre_tb_pkg;
   localparam bit [15:0] ADDR_STATUS = 16'h008;
   localparam bit [15:0] ADDR_PARAM = 16'h00C;
   localparam bit [15:0] ADDR_CB_INDEX = 16'h010;
+  localparam bit [15:0] ADDR_CORR_LIMIT = 16'h014;
   localparam bit [15:0] ADDR_CB_DATA0 = 16'h020;
   localparam bit [15:0] ADDR_CB_DATA7 = 16'h03C;
   localparam bit [15:0] ADDR_SINR0 = 16'h040;
@@ -33,6 +34,7 @@ package gre_tb_pkg;
   class settings_version;
     bit [31:0] ctrl;
     bit [15:0] sinr [16];
+    bit [12:0] corr_limit;
     longint accept_edge;
     longint done_edge;
     transfer_status_t status;
@@ -214,14 +216,14 @@ package gre_tb_pkg;
       next_tag++;
     endfunction
 
-    function reply_t model_reply(int n, ue_list_t ue, sinr_table_t sinr);
+    function reply_t model_reply(int n, ue_list_t ue, sinr_table_t sinr, bit [12:0] corr_limit);
       candidate_entries_t entry;
       candidate_beams_t beam;
       for (int k = 0; k < 16; k++) begin
         entry[k] = (k < n) ? fill_table[ue[k]] : '0;
         beam[k] = (k < n && gre_model::entry_valid(entry[k])) ? loaded_beams[gre_model::entry_i1(entry[k])] : '0;
       end
-      return gre_model::evaluate_set(n, 8'd0, ue, entry, beam, sinr);
+      return gre_model::evaluate_set(n, 8'd0, ue, entry, beam, sinr, corr_limit);
     endfunction
 
     // New contents for the target beam whose readback differs from the old one
@@ -230,6 +232,7 @@ package gre_tb_pkg;
       beam_t candidate;
       ue_list_t ue = bench_tools::ue_list('{0, 1, 2, 3, 4});
       sinr_table_t sinr = settled_settings().sinr;
+      bit [12:0] corr_limit = settled_settings().corr_limit;
       for (int attempt = 0; attempt < 20; attempt++) begin
         reply_t old_reply;
         reply_t new_reply;
@@ -237,13 +240,13 @@ package gre_tb_pkg;
         reply_t high_mix;
         candidate = bench_tools::random_beam(60);
         loaded_beams[target] = old_beam;
-        old_reply = model_reply(5, ue, sinr);
+        old_reply = model_reply(5, ue, sinr, corr_limit);
         loaded_beams[target] = candidate;
-        new_reply = model_reply(5, ue, sinr);
+        new_reply = model_reply(5, ue, sinr, corr_limit);
         loaded_beams[target] = {old_beam[255:128], candidate[127:0]};
-        low_mix = model_reply(5, ue, sinr);
+        low_mix = model_reply(5, ue, sinr, corr_limit);
         loaded_beams[target] = {candidate[255:128], old_beam[127:0]};
-        high_mix = model_reply(5, ue, sinr);
+        high_mix = model_reply(5, ue, sinr, corr_limit);
         loaded_beams[target] = old_beam;
         if (!bench_tools::replies_equal(old_reply, new_reply) && !bench_tools::replies_equal(old_reply, low_mix) &&
             !bench_tools::replies_equal(old_reply, high_mix) && !bench_tools::replies_equal(new_reply, low_mix) &&
@@ -276,6 +279,8 @@ package gre_tb_pkg;
 
     // MODEL STATE: CORE SETTINGS
     settings_version settings_log [$];   // entry 0 is the state after the core reset
+    bit [12:0] matched_limit;            // limit seen by the last reply that was checked
+    int limit_choices = 0;               // limits that the timing allowed for that reply
 
     // MODEL STATE: REGISTER BLOCK
     bit [31:0] register_value [int];
@@ -360,7 +365,7 @@ package gre_tb_pkg;
       bit [15:0] word = {address[15:2], 2'b00};
       if (word == ADDR_ID || word == ADDR_STATUS || word == ADDR_PARAM)
         return REG_READ_ONLY;
-      if (word == ADDR_CTRL || (word >= ADDR_SINR0 && word <= ADDR_SINR0 + 16'h3C))
+      if (word == ADDR_CTRL || word == ADDR_CORR_LIMIT || (word >= ADDR_SINR0 && word <= ADDR_SINR0 + 16'h3C))
         return REG_SETTINGS;
       if (word == ADDR_CB_DATA7)
         return REG_COMMIT;
@@ -374,6 +379,8 @@ package gre_tb_pkg;
         return 32'h0000_0003;
       if (word == ADDR_CB_INDEX)
         return 32'h0000_00FF;
+      if (word == ADDR_CORR_LIMIT)
+        return 32'h0000_1FFF;
       if (word >= ADDR_SINR0)
         return 32'h0000_FFFF;
       return 32'hFFFF_FFFF;
@@ -386,6 +393,7 @@ package gre_tb_pkg;
       register_ambiguous.delete();
       register_value[ADDR_CTRL] = CTRL_DEFAULT;
       register_value[ADDR_CB_INDEX] = 0;
+      register_value[ADDR_CORR_LIMIT] = {19'd0, CORR_LIMIT_DEFAULT};
       for (int k = 0; k < 8; k++)
         register_value[ADDR_CB_DATA0 + 4*k] = 0;
       for (int c = 0; c < 16; c++)
@@ -402,6 +410,7 @@ package gre_tb_pkg;
       version.ctrl = register_value[ADDR_CTRL];
       for (int c = 0; c < 16; c++)
         version.sinr[c] = register_value[ADDR_SINR0 + 4*c][15:0];
+      version.corr_limit = register_value[ADDR_CORR_LIMIT][12:0];
       version.discarded = 1'b0;
       return version;
     endfunction
@@ -413,6 +422,7 @@ package gre_tb_pkg;
       settings_log.delete();
       version.ctrl = CTRL_DEFAULT;
       version.sinr = SINR_DEFAULT;
+      version.corr_limit = CORR_LIMIT_DEFAULT;
       version.accept_edge = cycle;
       version.done_edge = cycle;
       version.status = DONE;
@@ -454,14 +464,17 @@ package gre_tb_pkg;
     // HYPOTHESES FOR ONE SET
     // A set reads one table version, one settings version and, for each beam, one
     // commit. Every choice that the timing of the ports allows is tried.
-    function void settings_choices(longint accept_edge, longint start_edge, ref settings_version choices [$]);
+    // The evaluator takes at most one group per cycle, so a set's fetch starts at
+    // least one cycle per group before its first result beat. A settings write
+    // accepted at or after that bound reached the core after the fetch started.
+    function void settings_choices(longint accept_edge, longint fetch_bound, ref settings_version choices [$]);
       int first = 0;
       choices.delete();
       foreach (settings_log[k])
         if (settings_log[k].status == DONE && settings_log[k].done_edge < accept_edge)
           first = k;
       for (int k = first; k < settings_log.size(); k++)
-        if (k == first || settings_log[k].accept_edge < start_edge)
+        if (k == first || settings_log[k].accept_edge < fetch_bound)
           choices.push_back(settings_log[k]);
     endfunction
 
@@ -503,7 +516,16 @@ package gre_tb_pkg;
         return;
       end
 
-      settings_choices(command.accept_edge, start_edge, sinr_choices);
+      settings_choices(command.accept_edge, start_edge - gre_model::group_count(command.n), sinr_choices);
+      limit_choices = 0;
+      foreach (sinr_choices[s]) begin
+        bit repeated = 1'b0;
+        for (int k = 0; k < s; k++)
+          if (sinr_choices[k].corr_limit == sinr_choices[s].corr_limit)
+            repeated = 1'b1;
+        if (!repeated)
+          limit_choices++;
+      end
       for (int version = command.report_low; version <= report_high; version++) begin
         candidate_entries_t entry;
         int beam_index [$];
@@ -557,7 +579,8 @@ package gre_tb_pkg;
           end
           foreach (sinr_choices[s]) begin
             sinr_table_t sinr = sinr_choices[s].sinr;
-            expected = gre_model::evaluate_set(command.n, command.tag, command.ue, entry, beam, sinr);
+            expected = gre_model::evaluate_set(command.n, command.tag, command.ue, entry, beam, sinr,
+                                               sinr_choices[s].corr_limit);
             hypotheses++;
             if (!have_first) begin
               first_expected = expected;
@@ -566,6 +589,7 @@ package gre_tb_pkg;
             if (!matched && bench_tools::replies_equal(expected, reply_beats)) begin
               matched = 1'b1;
               matched_version = version;
+              matched_limit = sinr_choices[s].corr_limit;
               matched_beams.delete();
               foreach (beam_index[b])
                 matched_beams[beam_index[b]] = chosen[b];
@@ -1081,6 +1105,8 @@ package gre_tb_pkg;
       else if (!read_value_allowed(word, r_data_seen, read_accept_edge))
         fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", word, r_data_seen,
                        register_value[word] & register_mask(word)));
+      else if (kind == REG_SETTINGS && (r_data_seen & ~register_mask(word)) != 0)
+        fail($sformatf("register 0x%03h reads 0x%08h, bits outside its fields must read 0", word, r_data_seen));
     endfunction
 
     function void check_status(bit [31:0] status, longint edge_index);
