@@ -266,6 +266,35 @@ check-grades-fails:
 	  --def $(grade_defs),$(CHECKS_BUILD)/grades/moved_pin.log,grades,: pin cmd_ready differs)
 	@echo "check-grades fails with cmd_ready moved in one LEF, as it must"
 
+# RELEASE 1.3'S SLOT
+# Each grade's layout keeps release 1.3's size, pins and macro places, held
+# against an extract of release 1.3's LEF and routed DEF (1.0 GHz grade; the
+# 1.2 GHz grade's equals it by check-grades). The extract is made by
+# make slot-extract SLOT_LEF=... SLOT_DEF=... SLOT_SOURCE="..." from release
+# 1.3's build, and committed.
+SLOT_EXTRACT := flow/slot_release_1.3.json
+.PHONY: check-slot check-slot-fails slot-extract
+check-slot: $(FLOW_BUILD)/views/gre.lef $(FLOW_BUILD)/final.def
+	@mkdir -p $(CHECKS_BUILD)/slot
+	@$(PYTHON) scripts/compare_grades.py --reference $(SLOT_EXTRACT) --lef $(FLOW_BUILD)/views/gre.lef \
+	  --def $(FLOW_BUILD)/final.def > $(CHECKS_BUILD)/slot/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/slot/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS grades' $(CHECKS_BUILD)/slot/check.log; then exit 1; fi
+
+# The bad input is the grade's LEF with cmd_ready 0.054 um further north.
+check-slot-fails: $(FLOW_BUILD)/views/gre.lef $(FLOW_BUILD)/final.def
+	@mkdir -p $(CHECKS_BUILD)/slot
+	@awk '/^  PIN cmd_ready$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.054; $$5 += 0.054; pin = 0 } { print }' \
+	  $(FLOW_BUILD)/views/gre.lef > $(CHECKS_BUILD)/slot/moved_pin.lef
+	@if cmp -s $(FLOW_BUILD)/views/gre.lef $(CHECKS_BUILD)/slot/moved_pin.lef; then echo "cmd_ready not found"; exit 1; fi
+	@$(call check_must_fail,$(PYTHON) scripts/compare_grades.py --reference $(SLOT_EXTRACT) --lef $(CHECKS_BUILD)/slot/moved_pin.lef \
+	  --def $(FLOW_BUILD)/final.def,$(CHECKS_BUILD)/slot/moved_pin.log,grades,: pin cmd_ready differs)
+	@echo "check-slot fails with cmd_ready moved, as it must"
+
+slot-extract:
+	$(if $(and $(SLOT_LEF),$(SLOT_DEF),$(SLOT_SOURCE)),,$(error SLOT_LEF, SLOT_DEF and SLOT_SOURCE must name release 1.3's LEF, DEF and build))
+	$(PYTHON) scripts/compare_grades.py --extract $(SLOT_EXTRACT) --lef $(SLOT_LEF) --def $(SLOT_DEF) --source "$(SLOT_SOURCE)"
+
 # FAILING PATHS BY CLASS
 # Every endpoint of a layout under its setup bound at SS and its hold bound at
 # FF, on a sign-off run's parasitics and this grade's functional constraints,

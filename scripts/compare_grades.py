@@ -1,5 +1,6 @@
 """Holds the layouts of two speed grades to one slot: the LEFs' size and pins, and the macros' places."""
 import argparse
+import json
 import re
 import sys
 
@@ -53,13 +54,53 @@ def macro_places(name):
     return places
 
 
+def extract_view(lef, def_):
+    (macro, size), pins = lef_view(lef)
+    return {"macro": macro, "size": list(size),
+            "pins": {name: [direction, [[layer, list(rect)] for layer, rect in shapes]]
+                     for name, (direction, shapes) in pins.items()},
+            "macros": {name: [master, list(place) if place else None] for name, (master, place) in macro_places(def_).items()}}
+
+
+def from_extract(name):
+    try:
+        view = json.load(open(name))
+        pins = {pin: (direction, tuple((layer, tuple(rect)) for layer, rect in shapes))
+                for pin, (direction, shapes) in view["pins"].items()}
+        places = {macro: (master, tuple(place) if place else None) for macro, (master, place) in view["macros"].items()}
+        return (view["macro"], tuple(view["size"])), pins, places
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"FAIL grades: cannot read the extract {name}: {error}")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--lef", nargs=2, required=True, metavar=("FIRST", "SECOND"))
-parser.add_argument("--def", dest="defs", nargs=2, required=True, metavar=("FIRST", "SECOND"))
+parser.add_argument("--lef", nargs="+", required=True, metavar="LEF", help="two LEFs, or one with --reference or --extract")
+parser.add_argument("--def", dest="defs", nargs="+", required=True, metavar="DEF", help="the routed DEF beside each LEF")
+parser.add_argument("--reference", help="an extract written by --extract, in place of the first LEF and DEF")
+parser.add_argument("--extract", help="write the size, pins and macro places of one LEF and DEF to this file, and stop")
+parser.add_argument("--source", default="", help="with --extract: the layout that the extract is made from, kept in the file")
 args = parser.parse_args()
+wanted = 1 if (args.reference or args.extract) else 2
+if len(args.lef) != wanted or len(args.defs) != wanted:
+    sys.exit(f"FAIL grades: give {wanted} LEF and {wanted} DEF files")
+
+if args.extract:
+    view = {"generated_by": "scripts/compare_grades.py --extract", "source": args.source}
+    view.update(extract_view(args.lef[0], args.defs[0]))
+    with open(args.extract, "w") as out:
+        json.dump(view, out, indent=1, sort_keys=True)
+        out.write("\n")
+    print(f"extract of {args.lef[0]} and {args.defs[0]}: {len(view['pins'])} pins, {len(view['macros'])} macros")
+    sys.exit(0)
 
 faults = []
-(first_macro, first_pins), (second_macro, second_pins) = lef_view(args.lef[0]), lef_view(args.lef[1])
+if args.reference:
+    first_macro, first_pins, first_places = from_extract(args.reference)
+else:
+    first_macro, first_pins = lef_view(args.lef[0])
+    first_places = macro_places(args.defs[0])
+second_macro, second_pins = lef_view(args.lef[-1])
+second_places = macro_places(args.defs[-1])
 if first_macro != second_macro:
     faults.append(f"macro and size {first_macro} against {second_macro}")
 for name in sorted(set(first_pins) | set(second_pins)):
@@ -67,7 +108,6 @@ for name in sorted(set(first_pins) | set(second_pins)):
         faults.append(f"pin {name} is in one LEF only")
     elif first_pins[name] != second_pins[name]:
         faults.append(f"pin {name} differs: {first_pins[name]} against {second_pins[name]}")
-first_places, second_places = macro_places(args.defs[0]), macro_places(args.defs[1])
 for name in sorted(set(first_places) | set(second_places)):
     if first_places.get(name) != second_places.get(name):
         faults.append(f"macro {name} differs: {first_places.get(name)} against {second_places.get(name)}")
