@@ -12,7 +12,7 @@ include flow/flow.mk
 -include scripts/breakdown.mk
 -include scripts/idle.mk
 -include scripts/scan_capture.mk
--include eco/eco.mk
+-include formal/formal.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -21,39 +21,49 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "GRADE=1g2       any target below for the 1.2 GHz grade (default GRADE=1g0, 1.0 GHz)"
-	@echo "make test       CI: sign-off of lock, design, bench, coverage and mutants, flow to global placement, equivalence, early checks"
+	@echo "make test       CI: sign-off of lock, design, bench and coverage, flow to global placement, equivalence, early checks, proofs"
 	@echo "make bench      every bench run in the simulator and in Verilator"
 	@echo "make synth      synthesis of gre"
 	@echo "make flow       layout from the synthesized netlist to GDS"
 	@echo "make views      hand-off views: GDS, LEF, netlist, SPEF at SS and FF, a Liberty model and an SDC for each mode and corner"
 	@echo "make views-check  reads every hand-off view back as the SoC will, against the routed DEF and the sign-off run"
 	@echo "make signoff    everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
-	@echo "make eco-flow   the release 1.4 ECO on the grade's routed layout (eco-signoff: its sign-off and checks)"
+	@echo "make pair-proof  proofs that a ranked pair carries position c = 0 (pair-proof-fails: each fault fails them)"
 
 # CI
+# The bench of revision B takes about ten minutes to compile, so the runs
+# of the sign-off command in CI (bench at each grade's period, coverage) are
+# started beside the layout steps; .ci/run starts them so. The mutants check
+# compiles the bench again for each of its 50 mutants and runs only in
+# make signoff.
 test: ci
 
-ci: ci-signoff flow-ci flow-check-fails equivalence ci-early ci-grade eco-pair-proof eco-pair-proof-fails eco-ci
+ci: ci-signoff ci-grade-signoff ci-coverage flow-ci flow-check-fails equivalence ci-early ci-grade pair-proof pair-proof-fails
 
-# The 1.2 GHz grade in CI: its bench at its own period, its synthesis and its
-# layout to global placement with the flow's checks and the early sign-off.
-.PHONY: ci-grade ci-grade-signoff
+# The 1.2 GHz grade in CI: its bench at its own period (ci-grade-signoff),
+# its synthesis and its layout to global placement with the flow's checks
+# and the early sign-off.
+.PHONY: ci-grade ci-grade-signoff ci-coverage
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1g2 ci-grade-signoff flow-ci ci-early
+	$(MAKE) --no-print-directory GRADE=1g2 flow-ci ci-early
 
 ci-grade-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci$(grade_tag)
+	$(MAKE) --no-print-directory GRADE=1g2 ci-signoff
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci$(grade_tag)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci$(grade_tag)
+
+ci-coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/ci_coverage$(grade_tag)
 
 ci-early: $(FLOW_BUILD)/place_gp.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/place_gp.def --out build/signoff/early$(grade_tag)
 
 # SIGN-OFF
-# The 1.2 GHz grade also holds its views to the 1.0 GHz grade's, which must
-# be built first. The ECO of release 1.4 follows on the grade's layout.
-signoff: flow views own-checks signoff-run views-check $(if $(grade_tag),check-grades) eco-signoff
+# Each grade holds its views to release 1.3's slot (size, pins and macro
+# places); the 1.2 GHz grade also to the 1.0 GHz grade's views, which must be
+# built first.
+signoff: flow views own-checks pair-proof signoff-run views-check check-slot $(if $(grade_tag),check-grades)
 
 # The IR-drop feed points follow the routed M7 straps; regenerate after a
 # change of the power grid and commit the result.

@@ -3,7 +3,7 @@
 //
 // The result transmitter takes a group's third UE from the candidate at
 // position c, behind the group's triple bit. A pair reaches it with c = 0 in
-// two steps, proved one harness each (eco/formal/pair_position.sby):
+// two steps, proved one harness each (formal/pair_position.sby):
 //
 // pair_position_evaluator: every group that the evaluator hands on after reset
 //   is a triple or has c = 0 (its output stage loads c as 0 for a pair).
@@ -114,8 +114,8 @@ endmodule
 
 // pair_position_reply: the ranker feeds the result transmitter and a copy of
 // it with sign-off's mutant 26 (the triple bit of the group ranked third tied
-// to 1 in its term for position 13, made from the patched RTL by make
-// eco-pair-proof). Under the ranker's two assumptions both send the same
+// to 1 in its term for position 13, made from the RTL by make
+// pair-proof). Under the ranker's two assumptions both send the same
 // stream: the same valid, and the same data and last bit whenever valid is
 // high. FAULT_SHORT drops the eight-group floor here too, so that a short
 // set shows an entry from before the reset, which may be a pair at c = 13.
