@@ -20,8 +20,10 @@ therefore shows as a mismatch, not as a copied error. Its flops are written
 by name with the load. The 13 reset-synchronizer flops are outside the
 chains, so the reference first runs 16 clock cycles with the reset ports
 high, as the routed netlist does during the load. Bits whose expected value
-is unknown are counted, and the check fails above 1 percent; they are
-report-table read data.
+is unknown are counted, and the check fails above 1 percent. Up to
+revision B they were SRAM read data: the SRAMs' contents are not in the
+chains, so a flop that loads read data in the capture cycle was unknown in
+the reference (section SRAM read data held, below).
 
 What the simulator takes
 ------------------------
@@ -60,6 +62,34 @@ Grade       Corner  Bits compared  Unknown  Mismatches  Violations  Clock to sca
 ==========  ======  =============  =======  ==========  ==========  ====================
 
 A corner takes about a minute, of which about 45 s write its SDF.
+
+SRAM read data held
+-------------------
+
+On revision B's 1.2 GHz layout (commit 1cfdd82 with revision B's
+synthesis) the drawn load opened the fetch unit's beam gates, which load
+codebook read data, and 271 of 10,146 bits (2.67 percent) were unknown in
+the reference, so the check failed at FF; at SS it had read a SPEF that
+``make views`` was still writing, and stopped on its syntax. Since then
+both runs hold each SRAM's read data at one fixed value through the capture
+cycle, as they hold the functional inputs (``sram_read_word`` in
+``tests/scan_capture_tb.sv``: the reference from the load to the capture
+edge, the routed run from the fall of ``scan_en`` to the next falling
+edge). Every chained bit is then compared, and the paths from the SRAM
+outputs to their flops are timed with the rest. On the same layout:
+
+==========  ======  =============  =======  ==========  ==========  ====================
+Grade       Corner  Bits compared  Unknown  Mismatches  Violations  Clock to scan_out
+==========  ======  =============  =======  ==========  ==========  ====================
+1.0 GHz     SS      10,146         0        0           0           0.358 to 0.546 ns
+1.0 GHz     FF      10,146         0        0           0           0.188 to 0.272 ns
+1.2 GHz     SS      10,146         0        0           0           0.357 to 0.464 ns
+1.2 GHz     FF      10,146         0        0           0           0.190 to 0.232 ns
+==========  ======  =============  =======  ==========  ==========  ====================
+
+A probe run, not kept, held one codebook SRAM's read data inverted in the
+routed run only: 128 bits differed at SS and at FF (``u_fetch/beam_q``),
+so the held read data reaches the compare.
 
 Planted faults
 --------------

@@ -22,6 +22,24 @@ typedef struct packed {
   logic         cfg_rready;
 } capture_inputs_t;
 
+// SRAM READ DATA
+// The SRAMs' contents are not part of the chains' state, so a flop that loads
+// read data in the capture cycle would be unknown in the reference. Both runs
+// hold each SRAM's read data at one fixed value through the capture cycle,
+// as they hold the functional inputs, so those flops are compared too.
+function automatic logic [127:0] sram_read_word(int sram);
+  logic [31:0] state;
+  logic [127:0] word;
+  state = 32'h6D2B79F5 ^ (32'(sram + 1) * 32'h9E3779B9);
+  for (int part = 0; part < 4; part++) begin
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    word[32*part +: 32] = state;
+  end
+  return word;
+endfunction
+
 // REFERENCE FLOP
 // Stands in for every flop of the reference netlist, so that the state can be
 // written and read by name. A clock edge to or from X leaves X wherever the
@@ -136,6 +154,10 @@ module scan_capture_reference_tb;
     // LOAD AND CAPTURE
     #1;
     deposit_state();
+    force reference.\u_codebook/u_sram_lo/u_macro .rd_out = sram_read_word(0);
+    force reference.\u_codebook/u_sram_hi/u_macro .rd_out = sram_read_word(1);
+    force reference.\u_rpt_table/u_sram0/u_macro .rd_out = sram_read_word(2)[31:0];
+    force reference.\u_rpt_table/u_sram1/u_macro .rd_out = sram_read_word(3)[31:0];
     #4;
     clock = 1'b1;
     #1;
@@ -389,8 +411,16 @@ module scan_capture_tb;
 
     @(negedge clock);
     scan_en = 1'b0;
+    force dut.\u_codebook/u_sram_lo/u_macro .rd_out = sram_read_word(0);
+    force dut.\u_codebook/u_sram_hi/u_macro .rd_out = sram_read_word(1);
+    force dut.\u_rpt_table/u_sram0/u_macro .rd_out = sram_read_word(2)[31:0];
+    force dut.\u_rpt_table/u_sram1/u_macro .rd_out = sram_read_word(3)[31:0];
     @(negedge clock);
     scan_en = 1'b1;
+    release dut.\u_codebook/u_sram_lo/u_macro .rd_out;
+    release dut.\u_codebook/u_sram_hi/u_macro .rd_out;
+    release dut.\u_rpt_table/u_sram0/u_macro .rd_out;
+    release dut.\u_rpt_table/u_sram1/u_macro .rd_out;
 
     for (int cycle = 0; cycle < longest; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
