@@ -42,10 +42,13 @@ ci: ci-signoff ci-grade-signoff ci-coverage flow-ci flow-check-fails equivalence
 
 # The 1.2 GHz grade in CI: its bench at its own period (ci-grade-signoff),
 # its synthesis and its layout to global placement with the flow's checks
-# and the early sign-off.
+# and the early sign-off. The flow's folder names are exported to the
+# layout tools, so the grade's make starts without them in its environment
+# and sets its own.
 .PHONY: ci-grade ci-grade-signoff ci-coverage
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1g2 flow-ci ci-early
+	env -u FLOW_BUILD -u FLOW_NETLIST -u FLOW_SDC -u FLOW_SETTINGS \
+	  $(MAKE) --no-print-directory GRADE=1g2 flow-ci ci-early
 
 ci-grade-signoff:
 	$(MAKE) --no-print-directory GRADE=1g2 ci-signoff
