@@ -9,7 +9,9 @@ S1 to S6. The change of the clock plan for release 1.2 (plan, Clock gating)
 got a review of its own, T1 to T6, and the 1.2 GHz grade's section of the
 plan (plan, Speed grade 1.2 GHz) one more, U1 to U4. The functional ECO of
 release 1.4 (plan, Pair-correlation limit) was reviewed with its RTL patch,
-V1 to V6.
+V1 to V6. Revision B holds that patch in the RTL line for line, so no RTL
+line is new to review; rows V1 to V6 now name the runs on revision B's
+layouts, and the release 1.4 runs that covered them first.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +261,11 @@ V1 to V6.
      - The bench patch gives the model the limit, the monitor the register
        (RW, 0x1FFF, in the settings group), and adds the limit's own tests.
        The locked test tasks run unchanged in the patched bench.
-     - Sign-off ``bench``, ``coverage`` and ``mutants`` on the ECO
-       configurations; the new tests BENCH_TESTS.
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` on both grades of
+       revision B (``signoff/gre.toml``, ``signoff/gre_1g2.toml``), as
+       before on the ECO configurations; the limit tests ``limit_reset``,
+       ``limit_zero``, ``limit_edge``, ``limit_triple``, ``limit_repeat``,
+       ``limit_change``, ``limit_midset`` and ``limit_access``.
    * - V2
      - Clearing the score after the sum of the rates leaves about 1 ps of
        setup (an AND2 of 21 to 23 ps on +21.6 and +20.5 ps), while the
@@ -269,29 +274,35 @@ V1 to V6.
      - medium
      - The rates are cleared instead, one stage earlier, on paths with +415
        and +296 ps; the sum keeps its path.
-     - ECO sign-off ``slack`` on both grades; ``runs/eco_corr_limit.rst``.
+     - Sign-off ``slack`` on both grades of revision B (``runs/revision_b.rst``),
+       as before on the ECO layouts (``runs/eco_corr_limit.rst`` at the
+       release 1.4 commit).
    * - V3
      - The new flops join the nearest chains, so the chains are no longer
        within one flop of each other (the clk_cfg chain grows by 13).
      - medium
-     - The plan states it and the run record gives each ECO layout's chain
-       lengths; the shift check reads them from the ECO's chain report.
-     - ``check-scan-shift`` and ``check-scan-capture`` on both ECO layouts.
+     - Revision B's layouts stitch the new flops by the flow's scan plan
+       like every other flop: the 15 core chains are within one flop of
+       each other again, and the ``clk_cfg`` chain, which holds every
+       ``clk_cfg`` flop, has the 13 new ones (644 against 633 and 634).
+     - ``check-scan-shift`` and ``check-scan-capture`` on both grades of
+       revision B, which read the lengths from the flow's chain report.
    * - V4
      - Figures of the plan's section: 39 flops (43, then 42), the compare's
        150 ps (about 300 ps), the read multiplexer's "more than 500 ps"
        (+299 and +110 ps with ``STATUS.ACTIVE_TABLE``), and the factor path
        named as the product.
      - low
-     - The section gives the measured figures and the patched RTL's 94
-       clock gates.
-     - Sign-off ``slack`` on both ECO layouts.
+     - The section gives the measured figures and the RTL's 94 clock
+       gates.
+     - Sign-off ``slack`` on both grades of revision B, as before on both
+       ECO layouts.
    * - V5
      - The reset value was said to be above the largest corr; it equals it
        (8191), and every group passes only because an equal corr passes.
      - low
      - The interface notes say so.
-     - The limit's reset-value test in the patched bench.
+     - The limit's reset-value test ``limit_reset`` in the bench.
    * - V6
      - The integration notes' Software section did not say that a core
        reset returns the core's limit to 0x1FFF while the register reads
@@ -299,4 +310,7 @@ V1 to V6.
      - low
      - The section gives the default, the two resets and what software
        writes again.
-     - The limit's core-reset test in the patched bench.
+     - The limit's reset tests in the bench: ``limit_access`` (a core
+       reset in every cycle of a write: the register reads the written
+       value, the core holds 0x1FFF unless the write reached it after the
+       reset) and ``limit_reset`` (the control reset).

@@ -304,7 +304,9 @@ nothing. A read with SLVERR returns 0.
      - RW, core
      - 0x0000_1FFF
      - bits 12:0 the pair-correlation limit, a squared correlation in
-       unsigned Q1.12. Other bits read 0. Release 1.4 and later only.
+       unsigned Q1.12. Other bits read 0. Present in release 1.4's ECO
+       layouts and in revision B and later (release 2.0 on); release 1.3
+       and earlier answer SLVERR here.
    * - 0x020 + 4k, k = 0 to 7
      - ``CB_DATA0`` to ``CB_DATA7``
      - RW, ``CB_DATA7`` core

@@ -622,6 +622,14 @@ gating above), and froze it again at commit 9ab4f64. It synthesizes to
 35,140 cells with the same 10,117 flops. The outline stays as frozen, so the
 core now starts at 44.6 percent.
 
+Revision B changes the RTL for one reason, the pair-correlation limit
+(Pair-correlation limit below), which release 1.4 had brought to the
+layouts as a functional ECO, and freezes it again at commit be76d98. Its RTL
+is release 1.4's RTL patch applied to release 1.3's RTL, with no line
+written otherwise. It synthesizes to 35,337 cells with 10,159 flops at
+1.0 GHz and 36,640 cells at 1.2 GHz, in the same outline. Later RTL changes
+again need a reason from a report, a review finding or a failing test.
+
 Floorplan
 ---------
 
@@ -865,12 +873,14 @@ compact branch under each copy (run records, the 1.2 GHz grade). The
 Pair-correlation limit
 ----------------------
 
-Release 1.4 adds the register ``CORR_LIMIT`` and its score rule (interface
-notes, Control registers and Result stream) to both grades as a functional
-ECO. The release 1.3 RTL, bench and layout scripts stay as they are, so that
-``make`` still builds each grade's release 1.3 layout. The change is a patch
-that ``make`` applies to a copy of the sources (``eco/``), and the ECO script
-changes each grade's routed release 1.3 database to the patched netlist.
+The register ``CORR_LIMIT`` and its score rule (interface notes, Control
+registers and Result stream) are part of the RTL from revision B on.
+Release 1.4 first brought them to both grades as a functional ECO on each
+grade's routed release 1.3 layout; revision B holds the same change in the
+RTL itself, line for line as the ECO's patch wrote it, and each grade's
+layout is built from revision B's own synthesis by the whole flow, with
+release 1.3's floorplan, pins, macro places, power grid, scan plan and tree
+settings. Release 2.0 hands off those layouts.
 
 The limit takes the settings path of the SINR table:
 
@@ -915,10 +925,8 @@ The timing of the change, at SS, from the release 1.3 layouts:
   itself has more than 600 ps.
 
 Size: 42 flops (13 in the register block, 26 in the fetch unit, 3 in the
-evaluator), one clock gate (the patched RTL holds 94) and about 250 gates
-of logic. The new flops are
-scan flops on the chain of their clock nearest to them, so the clk_cfg
-chain grows by 13 and the core chains near the fetch unit and the evaluator
-by the rest: the chains are no longer within one flop of each other. The
-chain lengths of each ECO layout are in the run record of the change. The targets of the ECO, derived from these
-figures, are in the run record of the change.
+evaluator), one clock gate (the RTL holds 94) and about 250 gates of logic.
+The new flops are scan flops like every other, so the flow's scan plan puts
+them into the chains by clock group and keeps the chains within one flop of
+each other. Revision B's layouts and their figures against release 1.3 and
+the release 1.4 ECO layouts are in the run records (revision B).
