@@ -361,3 +361,21 @@ is the sign-off command's, on parasitics that it extracted itself.
      - 0 after detailed route
      - 0
      - the same netlists and DEFs as the release runs; equiv open as before
+   * - `Revision B <revision_b.rst>`_, both grades laid out from revision B's synthesis, sign-off records
+     - 42a9155 (layouts of the RTL of be76d98)
+     - whole sign-off, both grades
+     - +19.0 and +16.5 (sign-off)
+     - 0
+     - +2.2 and +5.3 (sign-off)
+     - 30 and 289 edges by one track at global route; 0 after detailed route
+     - 0
+     - 39,518 and 43,581 placed cells; 7,054.8 and 7,452.4 um2
+   * - `Timed scan capture <scan_capture.rst>`_, SRAM read data held
+     - 832c774
+     - own check on revision B's layouts, both grades, SS and FF
+     -
+     -
+     -
+     -
+     -
+     - 10,146 of 10,146 bits compared, 0 mismatches; one SRAM's data inverted gives 128

@@ -1,14 +1,185 @@
 Worst paths
 ===========
 
-The first part is the 1.0 GHz grade's (eighth sign-off), whose layout
-release 1.3 keeps; the second is the 1.2 GHz grade's; the third gives the
-groups that the release 1.4 ECO touched, in both grades.
+The first part is revision B's (release 2.0), both grades; the parts after
+it are the 1.0 GHz grade's eighth sign-off (release 1.2, kept by release
+1.3), the 1.2 GHz grade's release 1.3 layout, and the groups that the
+release 1.4 ECO touched. Each is from its own sign-off's timing facts,
+grouped by path type with ``make worst-paths``, func mode; full paths on the
+sign-off parasitics go to ``build/checks/paths`` (``build/checks_1g2/paths``).
+
+Revision B, both grades
+-----------------------
+
+From ``signoff run --record`` on revision B's layouts (commit 42a9155;
+``make worst-paths COMPARE_SIGNOFF=`` the record run's folder, and the same
+with ``GRADE=1g2``).
+
+Setup at SS
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   1.0 GHz: setup func SS: 10 worst endpoints (ps)
+     +19.0  evaluator  u_group_eval/sinr_c2_q[4]   -> u_group_eval/scaled_c_q[15]
+     +20.7  evaluator  u_group_eval/sinr_b2_q[3]   -> u_group_eval/scaled_b_q[11]
+     +21.9  lane       u_lane0/acc_im_q[2]         -> u_lane0/cross_q[21]
+     +22.7  lane       u_lane0/a_rot_q[12]         -> u_lane0/prod_re_q[0][15]
+     +22.8  lane       u_lane0/acc_im_q[2]         -> u_lane0/cross_q[18]
+     +22.8  evaluator  u_group_eval/corr_ab_q[2]   -> u_group_eval/factor_b_q[4]
+     +23.2  evaluator  u_group_eval/sinr_a2_q[3]   -> u_group_eval/scaled_a_q[14]
+     +23.4  lane       u_lane1/a_rot_q[25]         -> u_lane1/prod_im_q[1][17]
+     +23.8  evaluator  u_group_eval/sinr_c2_q[11]  -> u_group_eval/scaled_c_q[13]
+     +23.9  lane       u_lane1/a_rot_q[25]         -> u_lane1/prod_im_q[1][16]
+
+   1.2 GHz: setup func SS: 10 worst endpoints (ps)
+     +16.5  lane       u_lane1/acc_re_q[3]         -> u_lane1/cross_q[14]
+     +16.9  lane       u_lane1/acc_re_q[3]         -> u_lane1/cross_q[13]
+     +17.4  evaluator  u_group_eval/sinr_b2_q[2]   -> u_group_eval/scaled_b_q[14]
+     +17.7  evaluator  u_group_eval/sinr_b2_q[2]   -> u_group_eval/scaled_b_q[13]
+     +18.2  evaluator  u_group_eval/sinr_b2_q[2]   -> u_group_eval/scaled_b_q[9]
+     +18.4  lane       u_lane0/acc_im_q[1]         -> u_lane0/cross_q[8]
+     +18.6  evaluator  u_group_eval/sinr_b2_q[2]   -> u_group_eval/scaled_b_q[12]
+     +18.6  evaluator  u_group_eval/sinr_b2_q[2]   -> u_group_eval/scaled_b_q[15]
+     +19.1  lane       u_lane0/acc_im_q[5]         -> u_lane0/cross_q[21]
+     +19.1  evaluator  u_group_eval/sinr_b2_q[4]   -> u_group_eval/scaled_b_q[11]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz (ps)
+     - 1.2 GHz (ps)
+     - What limits it, and the next fix
+   * - Evaluator
+     - +19.0, ``sinr_c2_q`` to ``scaled_c_q``
+     - +17.4, ``sinr_b2_q`` to ``scaled_b_q``
+     - The SINR scaling product, unchanged by revision B, held at the
+       recovery stage's 10 ps margin on the global routes and given back
+       less by routing. The limit's compare reads the correlation flops
+       beside it; their factor paths are at +22.8 ps (1.0 GHz), not the
+       worst. Next: none needed; a larger recovery margin buys setup for
+       leakage.
+   * - Lane
+     - +21.9, ``acc_im_q`` to ``cross_q``
+     - +16.5, ``acc_re_q`` to ``cross_q``
+     - The cross product of the correlation accumulators, at the same
+       margin. At 1.2 GHz it is the worst group, by 0.9 ps. Next: none
+       needed.
+   * - Control
+     - +26.2
+     - +21.6
+     - ``u_seq/pair_a_q`` to ``u_seq/lane_delta``, the sequencer's pair
+       count compare. Next: none needed.
+   * - Ranker
+     - +36.8
+     - +26.8
+     - An entry to its stage's loser register, the 26-bit compare. Next:
+       none needed.
+   * - Register file
+     - +41.9
+     - +24.7
+     - Operand to lane product (1.0 GHz) and the element-pair address
+       across the slices to ``operand_c_q`` (1.2 GHz); read nets of 44.09
+       and 29.21 um. Next: none needed at N = 16.
+   * - SRAM (estimate)
+     - +60.2
+     - +46.8
+     - The report table's address from ``u_fetch/set_ue_q`` (1.0 GHz) and
+       its copy sweep's write data (1.2 GHz), against the typical-only SRAM
+       view derated at SS. Next: none until a real SRAM view is known.
+   * - Ports
+     - +152.2
+     - +71.0
+     - ``cmd_last`` and ``rpt_tvalid`` into their ready flops, within the
+       port budgets. Next: none needed.
+   * - Clock crossing
+     - +295.0
+     - +167.0
+     - ``u_rpt_table/active_q`` into the ``clk_cfg`` register block's read
+       data. Next: none needed.
+
+Hold at FF
+~~~~~~~~~~
+
+.. code-block:: text
+
+   1.0 GHz: hold func FF: 10 worst endpoints (ps)
+     +2.2  ports  cfg_wdata[6]   -> u_csr/write_data_q[6]
+     +4.2  ports  scan_in[0]     -> u_ranker/flush_q[1] SI
+     +4.5  ports  scan_in[3]     -> u_seq/engine_busy SI
+     +5.3  ports  cmd_data[9]    -> u_cmd_rx/ue_q[121]
+     +5.7  ports  scan_in[9]     -> u_ranker/entry_valid_q[6] SI
+     +6.3  ports  cmd_data[5]    -> u_cmd_rx/tag_q[5]
+     +6.4  ports  cfg_wdata[7]   -> u_csr/write_data_q[7]
+     +7.1  ports  cmd_data[9]    -> u_cmd_rx/count_q[1]
+     +7.3  ports  cmd_data[10]   -> u_cmd_rx/count_q[2]
+     +7.4  ports  rpt_tdata[12]  -> u_rpt_ingest/beat_fields_q[4]
+
+   1.2 GHz: hold func FF: 10 worst endpoints (ps)
+     +5.3  ports          rpt_tdata[3]   -> u_rpt_ingest/beat_ue_q[3]
+     +5.9  ports          rpt_tdata[14]  -> u_rpt_ingest/beat_fields_q[6]
+     +7.2  ports          scan_in[3]     -> u_group_eval/u_log2_b/exponent_q[3] SI
+     +7.5  ports          cfg_wdata[10]  -> u_csr/write_data_q[10]
+     +7.8  ports          rpt_tdata[0]   -> u_rpt_ingest/beat_ue_q[0]
+     +7.8  ports          cmd_data[7]    -> u_cmd_rx/ue_q[119]
+     +8.1  register file  u_beam_rf/g_slice[29].g_word[3].storage_q[4] -> u_beam_rf/g_slice[29].g_word[1].storage_q[0] SI
+     +8.2  ports          scan_in[4]     -> u_group_eval/u_log2_c/rate[9] SI
+     +8.2  ports          cmd_data[106]  -> u_cmd_rx/ue_q[90]
+     +8.3  ports          scan_in[0]     -> u_beam_rf/g_slice[6].g_word[0].storage_q[2] SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz (ps)
+     - 1.2 GHz (ps)
+     - What limits it, and the next fix
+   * - Ports
+     - +2.2
+     - +5.3
+     - Inputs with a hold budget of 0 ps against the mean clock arrival,
+       into flops whose clock comes after the mean. The flow's view read
+       the worst at +6.7 ps (1.0 GHz), inside its 6 ps ECO margin's reach,
+       and sign-off reads it 4.5 ps worse. Next: a larger hold margin on
+       input ports in the timing ECO stage, if the SoC asks for more.
+   * - Register file
+     - +8.1
+     - +8.1
+     - Scan hops between two words' gate copies. Next: none needed.
+   * - Evaluator
+     - +10.7
+     - +10.3
+     - A scan hop from the evaluator into the sequencer (1.0 GHz), a tag
+       stage (1.2 GHz).
+   * - Lane
+     - +11.2
+     - +10.4
+     - Scan hops inside a lane.
+   * - Ranker
+     - +9.0
+     - +11.7
+     - Scan hops in the transmitter's and ranker's registers.
+   * - SRAM (estimate)
+     - +11.9
+     - +9.2
+     - The copy sweep's write data against the typical-only view's 50 ps
+       hold. Next: none until a real SRAM view is known.
+   * - Clock crossing
+     - +16.2
+     - +18.5
+     - SINR entries and the codebook index from ``u_csr`` (``clk_cfg``)
+       into the core.
+
+The set-command registers of the fetch unit, whose data come straight from
+the command receiver, hold at +13.9 ps (1.0 GHz) with 203 hold buffers,
+since the tree builder left their gate uncopied (``runs/revision_b.rst``,
+Weaknesses).
 
 1.0 GHz grade, eighth sign-off
 ------------------------------
 
-The ten worst setup endpoints at SS and the ten worst hold endpoints at FF in
+This part and the next two are the records of the earlier releases. The ten worst setup endpoints at SS and the ten worst hold endpoints at FF in
 func mode, from the eighth sign-off's timing facts (layout of commit
 cd729ba, release 1.2), grouped by path type with ``make worst-paths``. Full
 paths on the sign-off parasitics go to ``build/checks/paths``. The sixth
