@@ -5,6 +5,12 @@ Release 1.4 adds ``CORR_LIMIT`` and its score rule (interface notes) to both
 grades as a functional ECO on each grade's routed release 1.3 layout. The
 plan's section Pair-correlation limit gives the design of the change.
 
+This is the record of release 1.4. Revision B (``runs/revision_b.rst``)
+holds the same change in the RTL, and the ECO's patches, configurations,
+make rules and scripts named below left head with it; they are at release
+1.4's release commit a7d7d89, and ``make eco-pair-proof`` is now ``make
+pair-proof`` on the RTL.
+
 The change
 ----------
 

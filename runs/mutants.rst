@@ -58,3 +58,16 @@ eco-pair-proof`` proves that for the evaluator and the ranker
 (``runs/eco_corr_limit.rst``, Survivor 26 of the mutants check); the
 transmitter's part rests on reading its RTL. No test can catch it, so it
 stays a survivor of the check.
+
+Revision B
+----------
+
+Runs: the recorded sign-off runs of ``signoff/gre.toml`` and
+``signoff/gre_1g2.toml`` on revision B (``runs/revision_b.rst``), whose RTL
+and bench are the ECO configurations' patched ones. The draw is the same:
+both caught 27 of 30 mutants (90 percent) and 20 of 20 control mutants;
+three more were set aside by the command (12, 18 and 21). The survivors are
+8, 23 and 26, as in the ECO configurations. ``make pair-proof`` now proves
+on the RTL all three steps for survivor 26, the transmitter's included (the
+transmitter and a copy with the mutant send the same stream from reset,
+for sets of at least eight groups, which is assumed and not proved).
