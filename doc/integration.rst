@@ -4,10 +4,11 @@ Integration notes
 These notes are for the SoC integration of the two ``gre`` instances, one for
 each carrier. The ports, registers and transfer rules are in the interface
 notes. The hand-off views are built by ``make views`` (see the README).
-The figures below come from the eighth sign-off, ``signoff run --record``
-on the layout of commit cd729ba, which gave SIGNOFF PASS (28 checks passed,
-none failed), and releases 1.2 and 1.3 rebuilt that layout for the 1.0 GHz
-grade. The 1.2 GHz grade has a section of its own below.
+The figures below are those of release 2.0, revision B's 1.0 GHz layout:
+its sign-off record, ``signoff run --record`` at commit 42a9155, which gave
+SIGNOFF PASS (28 checks passed, none failed), its own checks and its views.
+The 1.2 GHz grade has a section of its own below. Where a figure is older,
+the text names its run.
 
 Outline and pins
 ----------------
@@ -28,8 +29,8 @@ Outline and pins
      - M1 to M7, blocked over the whole block in the LEF abstract. M8 and M9
        are free
    * - Contents
-     - 39,705 placed standard cells (fill, decap and tap cells aside) and
-       four SRAMs, eighth sign-off (commit cd729ba)
+     - 39,518 placed standard cells (fill, decap and tap cells aside) and
+       four SRAMs
 
 The report stream is on the west edge, north of the macro band. The command
 and result ports are on the east edge. The AXI4-Lite, clock, reset and scan
@@ -93,27 +94,27 @@ with an M7 strap of the same net (96 points a net). The feed points are in the
 sign-off configuration, generated from the routed layout by
 ``scripts/power_sources.py``. A coarser SoC grid raises the block's drop, and
 the block's 2 percent static limit at SS (12.6 mV) is its own share: the
-SoC's grid drop comes on top. The eighth sign-off (commit cd729ba) gave
-6.7 mV (1.06 percent) on the worst rail, an estimate because the SRAM views
+SoC's grid drop comes on top. Revision B's sign-off gave 6.7 mV (1.06
+percent) on the worst rail, an estimate because the SRAM views
 are typical only.
 
 The macros are assumed to draw 4 mW each (fakeram_256x128) and 1.5 mW each
 (fakeram7_256x32) at SS.
 
-On the sustained workload (n = 12) the block draws 16.5 mW at SS: 5.5 mW in
+On the sustained workload (n = 12) the block draws 16.4 mW at SS: 5.4 mW in
 its own standard cells and 11.0 mW in the SRAMs on the assumption above
-(eighth sign-off, commit cd729ba, split by ``make breakdown``). This is the
-figure for the SoC's power budget. Of the 5.5 mW, 2.7 mW is the clock
-network, 1.2 mW of it at the flops' clock pins and 0.3 mW in the clock gates
-and their copies, and 0.18 mW is leakage. The SRAMs' own typical-only
-Liberty views give 11.5 mW instead of 11.0 mW at the workload's activity,
-so the block comes to 17.0 mW on that basis. The sign-off command's power
-figure (28.0 mW) adds both SRAM figures and counts the SRAMs twice. Glitch
+(split by ``make breakdown``). This is the figure for the SoC's power
+budget. Of the 5.4 mW, 2.8 mW is the clock network, 1.2 mW of it at the
+flops' clock pins and 0.27 mW in the clock gates and their copies, and
+0.18 mW is leakage. The SRAMs' own typical-only Liberty views give 11.5 mW
+instead of 11.0 mW at the workload's activity, so the block comes to
+16.9 mW on that basis. The sign-off command's power figure (27.9 mW) adds
+both SRAM figures and counts the SRAMs twice. Glitch
 power is left out, because the activity comes from a simulation without
 cell delays.
 
 At rest, with both clocks running, the resets done and no traffic on any
-port, the block's own cells draw 1.494 mW at SS (``make idle-power``,
+port, the block's own cells draw 1.502 mW at SS (``make idle-power``,
 from a simulation of the routed netlist). Every clock gate is then closed,
 and the rest is the ungated flops' clock pins, the trees above the gates and
 leakage. The SRAMs' views charge their clock power whether or not they are
@@ -128,8 +129,8 @@ synchronous and there are no synchronizers between them.
 
 Both trees are built to about the same insertion delay, inside the
 specification's 350 ps and 80 ps of skew in every mode and corner, with
-``clk_cfg`` at or up to 25 ps after ``clk_core``. The eighth sign-off
-(commit cd729ba) measured the same in both modes:
+``clk_cfg`` at or up to 25 ps after ``clk_core``. Revision B's layout
+measured the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -141,24 +142,24 @@ specification's 350 ps and 80 ps of skew in every mode and corner, with
        extraction)
    * - SS
      - ``clk_core``
-     - 231.7 ps
-     - 229.2 / 249.9 / 278.0 / 48.9 ps
+     - 231.1 ps
+     - 226.2 / 250.3 / 285.0 / 58.8 ps
    * - SS
      - ``clk_cfg``
-     - 232.6 ps
-     - 246.2 / 250.3 / 254.3 / 8.0 ps
+     - 231.2 ps
+     - 244.1 / 248.9 / 253.0 / 8.9 ps
    * - FF
      - ``clk_core``
-     - 137.5 ps
-     - 133.2 / 147.3 / 176.7 / 43.5 ps
+     - 137.0 ps
+     - 131.6 / 147.3 / 178.1 / 46.6 ps
    * - FF
      - ``clk_cfg``
-     - 140.5 ps
-     - 145.2 / 150.6 / 155.1 / 9.9 ps
+     - 138.9 ps
+     - 144.6 / 148.8 / 153.1 / 8.6 ps
 
-Sign-off read 48.2 ps of clock skew and 30.1 ps of clock slew at the
-registers at TT. The clock of every port register arrives within 14.7 ps of
-its clock's mean (``clk_core`` at SS is the worst).
+Sign-off read 45.1 ps of clock slew at the registers at TT. The clock of
+every port register arrives within 14.7 ps of its clock's mean (``clk_core``
+at SS is the worst).
 
 Every port budget counts from the mean clock arrival at the block's registers
 at the same corner (the sign-off column above). The budgets are the
@@ -230,16 +231,17 @@ Software
 After a core reset the block runs on its default SINR table and control
 settings. Software that uses others writes them again after every core reset.
 
-Release 1.4 adds ``CORR_LIMIT`` (interface notes). Its reset value 0x1FFF
-cuts no group, and that is the software's default: the block then scores as
-release 1.3 does. A scheduler that wants the rule writes its limit, for
+``CORR_LIMIT`` (interface notes) is in release 1.4's ECO layouts and in
+release 2.0 (revision B) and later. Its reset value 0x1FFF cuts no group,
+and that is the software's default: the block then scores as release 1.3
+does. A scheduler that wants the rule writes its limit, for
 example 0x0800 for a squared correlation of 0.5. After a core reset the
 core's limit returns to 0x1FFF while the register still reads the written
 value, and after a control reset alone the next write to ``CTRL``, a SINR
 entry or ``CORR_LIMIT`` sends 0x1FFF to the core unless the limit is written
 again. Software that uses a limit therefore writes it after every reset of
-either domain, together with its SINR table. The release 1.3 layouts have
-no limit.
+either domain, together with its SINR table. Release 1.3 and earlier have
+no limit and answer 0x014 with SLVERR.
 The codebook keeps its contents over a core reset. It must be loaded with
 elements of norm 5525, as the standard codebook of the plan, because the
 correlation scaling assumes that norm.
@@ -250,7 +252,7 @@ Test
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode``
 high. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. No chain mixes
 clocks. The chains are cut in strips and ordered by clock group (the plan,
-Test), and those of the eighth sign-off (commit cd729ba) are:
+Test), and those of revision B's layouts are the same in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -259,30 +261,29 @@ Test), and those of the eighth sign-off (commit cd729ba) are:
      - Clock
      - Flops a chain
      - Data at ``scan_out``
-   * - 0, 2, 4, 7, 10, 12, 14
+   * - 0, 2, 4, 7, 9, 12, 14
      - ``clk_core``
-     - 631
-     - inverted
-   * - 1, 3, 5, 6, 8, 9, 11, 13
-     - ``clk_core``
-     - 632
+     - 634
      - as shifted in
+   * - 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk_core``
+     - 633
+     - inverted
    * - 15
      - ``clk_cfg``
-     - 631
-     - inverted
+     - 644
+     - as shifted in
+
+The ``clk_cfg`` chain holds every ``clk_cfg`` flop, 13 more since the
+pair-correlation limit, so it is 10 flops longer than the others.
 
 The scan flops have an inverting output, so a chain can invert the shifted
 data. The pattern generator must take this from the netlist, since the
 polarity can change with every layout run.
 
-The release 1.4 ECO layouts put each of the 42 new flops into the chain of
-its clock nearest to it, so their chains differ in length. In both grades
-chain 15 (``clk_cfg``) has 644 flops. In the 1.0 GHz grade chain 12 has 654
-and chain 14 has 637; in the 1.2 GHz grade chain 12 has 657 and chain 13 has
-635. The other chains keep the lengths above. The ECO run's chain report
-(``reports/scan_chains.rpt`` in the ECO's build folder) gives every chain's
-length and end flops.
+Release 1.4's ECO layouts have other chain lengths (their run record, at
+release 1.4's commit). The flow's chain report (``reports/scan_chains.rpt``
+in the build folder) gives every chain's length and end flops.
 
 Every clock gate is the kit's ICGx cell with its test enable (SE) on
 ``scan_en``. While ``scan_en`` is high every gate is open, so every flop
@@ -292,22 +293,21 @@ source flops like any other state. The gate latches its enables while its
 clock is low: ``scan_en`` must settle before the capture edge, with the
 setup of a scan flop's SE pin or more. The layout flow times ``scan_en`` to
 every SE pin as a ``clk_core`` input with half the core period of input
-delay, so at 100 MHz there is ample room. The RTL holds 93 gates, and the
-tree builder copied them to 345 in the netlist of the eighth sign-off;
-every copy takes its original's enable.
+delay, so at 100 MHz there is ample room. The RTL holds 94 gates, and the
+tree builder copied them to 325 in revision B's 1.0 GHz netlist (1,016 in
+the 1.2 GHz grade's); every copy takes its original's enable.
 
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/flow/views``, and ``make
-eco-views`` those of the release 1.4 ECO layout to ``build/flow_eco/views``
-(``build/flow_eco_1g2/views`` with ``GRADE=1g2``), in the same form:
+``make views`` writes the views to ``build/flow/views``
+(``build/flow_1g2/views`` with ``GRADE=1g2``):
 
 - the GDS, with the pin shapes labelled;
 - the LEF abstract, which states ``SYMMETRY Y``;
 - the final netlist, without filler, decap and tap cells. The clock-tree
   builder copies clock gates, so the netlist holds more of them than the RTL
-  (345 against 93 in the eighth sign-off). Sign-off's equivalence check
+  (325 against 94 in revision B's 1.0 GHz netlist). Sign-off's equivalence check
   proved it equal to the synthesized netlist;
 - a Liberty model for each mode and corner (``gre_func_ss.lib``,
   ``gre_func_ff.lib``, ``gre_shift_ss.lib`` and ``gre_shift_ff.lib``, with
@@ -336,8 +336,8 @@ arrival at a reference register, which is the register nearest the mean
 arrival of that clock's registers. The ``-max`` delays take its late arrival
 and the ``-min`` delays its early arrival. Input delays add the arrival and
 output delays subtract it. The header of each SDC lists the reference for
-each clock. For the eighth sign-off (commit cd729ba) they are the same in
-both modes:
+each clock. For revision B's 1.0 GHz layout they are the same in both
+modes:
 
 .. list-table::
    :header-rows: 1
@@ -350,32 +350,32 @@ both modes:
      - Reference register
    * - SS
      - ``clk_core``
-     - 231.72 ps
-     - 213.04 ps
-     - 250.40 ps
-     - ``u_corr_store/entry_q[89][10]$_DFFE_PP_``
+     - 231.08 ps
+     - 212.66 ps
+     - 249.50 ps
+     - ``u_group_eval/tag_q[3][6]$_DFF_P_``
    * - SS
      - ``clk_cfg``
-     - 232.61 ps
-     - 214.89 ps
-     - 250.30 ps
-     - ``u_csr/cb_data_q[35]$_DFF_P_``
+     - 231.24 ps
+     - 213.39 ps
+     - 249.08 ps
+     - ``u_csr/rdata_q[24]$_DFF_P_``
    * - FF
      - ``clk_core``
-     - 137.49 ps
-     - 127.83 ps
-     - 147.15 ps
-     - ``u_seq/corr_addr_ac[3]$_DFFE_PP_``
+     - 136.97 ps
+     - 125.77 ps
+     - 148.17 ps
+     - ``u_fetch/entry_cqi_q[2]$_DFF_P_``
    * - FF
      - ``clk_cfg``
-     - 140.51 ps
-     - 130.16 ps
-     - 150.87 ps
-     - ``u_csr/sinr_q[148]$_DFF_P_``
+     - 138.95 ps
+     - 128.86 ps
+     - 149.04 ps
+     - ``u_csr/rdata_q[10]$_DFF_P_``
 
-At SS, for example, the report stream's inputs get ``-max`` 700.40 ps
-(450 + 250.40) and ``-min`` 213.04 ps, and ``rpt_tready`` gets ``-max``
-199.60 ps (450 - 250.40) and ``-min`` -213.04 ps.
+At SS, for example, the report stream's inputs get ``-max`` 699.50 ps
+(450 + 249.50) and ``-min`` 212.66 ps, and ``rpt_tready`` gets ``-max``
+200.50 ps (450 - 249.50) and ``-min`` -212.66 ps.
 
 The SoC applies the same budgets to each of the two instances. Because the
 budgets count from the mean arrival, the SoC's own launching and capturing
@@ -399,8 +399,8 @@ libraries without that arc's condition (``scripts/views_kit.tcl``), and an
 SoC flow that times shift mode in OpenSTA needs the same.
 
 ``make views-check`` reads every view back as the SoC will, each in a fresh
-session with the kit's files and the views alone. On the views of the seventh
-sign-off (commit da92c8e) every part passed:
+session with the kit's files and the views alone. On revision B's views
+(``make signoff`` on a clean clone of commit 42a9155) every part passed:
 
 - the LEF's 419 pins equal the routed DEF's in name, direction, layer, edge
   and rectangle;
@@ -408,7 +408,7 @@ sign-off (commit da92c8e) every part passed:
   slacks within 0.1 ps in both modes at SS and FF (table below);
 - each Liberty model, instantiated in a wrapper with the SoC's derate and
   propagated clocks, meets the budget of every port group, with at least
-  5.0 ps of slack (report-stream input hold at FF, functional model);
+  2.3 ps of slack (AXI4-Lite input hold at FF, functional model);
 - the GDS has the LEF's outline, the four SRAMs as empty cells, and a label
   on a pin shape for each of the 419 pins.
 
@@ -419,17 +419,17 @@ sign-off (commit da92c8e) every part passed:
      - Setup WNS, views / sign-off
      - Hold WNS, views / sign-off
    * - func, SS
-     - 20.44 / 20.4 ps
-     - 20.39 / 20.4 ps
+     - 19.05 / 19.0 ps
+     - 20.18 / 20.2 ps
    * - func, FF
-     - 303.17 / 303.2 ps
-     - 4.87 / 4.9 ps
+     - 302.08 / 302.1 ps
+     - 2.20 / 2.2 ps
    * - shift, SS
-     - 4,623.27 / 4,623.3 ps
-     - 20.39 / 20.4 ps
+     - 4,606.96 / 4,607.0 ps
+     - 20.18 / 20.2 ps
    * - shift, FF
-     - 4,813.68 / 4,813.7 ps
-     - 4.87 / 4.9 ps
+     - 4,802.08 / 4,802.1 ps
+     - 2.20 / 2.2 ps
 
 The 1.2 GHz grade
 -----------------
@@ -439,35 +439,37 @@ die, the same 419 pins in the same places and layers, the same macro places
 and the same M7 supply straps (``make check-grades`` compares the two LEFs
 and the macros). Its views come from ``make views GRADE=1g2`` in
 ``build/flow_1g2/views``, under the same file and library names. The
-figures below are from its sign-off record (commit 29ef201).
+figures below are from revision B's layout of the grade and its sign-off
+record (commit 42a9155).
 
 - ``clk_core`` runs at 0.8333 ns and ``clk_cfg`` at 1.6667 ns (600 MHz),
   from the same PLL with aligned rising edges. Scan shift stays at 100 MHz.
 - The port budgets are the same figures in ps as at 1.0 GHz, so the block
   keeps less of each cycle (383 ps after the report stream's input delay).
-- Mean clock arrival at the registers (sign-off): ``clk_core`` 200.3 ps at
-  SS and 119.1 ps at FF, ``clk_cfg`` 210.6 and 128.5 ps. Own check, SRAM
-  clock pins included: ``clk_core`` 199.8 / 218.5 / 246.6 ps (min / mean /
-  max) and 46.8 ps of skew at SS, 113.3 / 128.8 / 146.7 ps and 33.5 ps at
-  FF; ``clk_cfg`` 8.4 ps of skew at SS and 10.7 ps at FF. The clock of
-  every port register arrives within 19.1 ps of its clock's mean.
+- Mean clock arrival at the registers (sign-off): ``clk_core`` 203.9 ps at
+  SS and 125.8 ps at FF, ``clk_cfg`` 211.6 and 128.1 ps. Own check, SRAM
+  clock pins included: ``clk_core`` 199.2 / 221.1 / 257.5 ps (min / mean /
+  max) and 58.2 ps of skew at SS, 116.6 / 135.3 / 167.2 ps and 50.6 ps at
+  FF; ``clk_cfg`` 13.6 ps of skew at SS and 8.7 ps at FF. The clock of
+  every port register arrives within 15.7 ps of its clock's mean.
 - The SRAM power assumption scales with the clock: 4.8 mW per
   fakeram_256x128 and 1.8 mW per fakeram7_256x32, 13.2 mW for the four.
 - On the sustained workload the block draws 21.6 mW at SS: 8.4 mW in its
   own cells and 13.2 mW in the SRAMs as assumed (``make breakdown
-  GRADE=1g2``). Of the 8.4 mW, 4.9 mW is the clock network, 1.4 mW of it
-  in the clock gates and their copies, and 0.34 mW is leakage. At rest the
-  own cells draw 3.481 mW.
-- Static IR drop: 8.0 mV (1.27 percent) on the worst rail with the same
+  GRADE=1g2``). Of the 8.4 mW, 5.0 mW is the clock network, 1.5 mW of it
+  in the clock gates and their copies, and 0.33 mW is leakage. At rest the
+  own cells draw 3.528 mW.
+- Static IR drop: 8.04 mV (1.28 percent) on the worst rail with the same
   feed points, an estimate as at 1.0 GHz.
-- The netlist holds 1,018 clock gates: the grade copies every gate with more
+- The netlist holds 1,016 clock gates: the grade copies every gate with more
   than 64 flops into groups before the tree, and the tree builder copies
   those again.
 - ``make views-check GRADE=1g2`` passed: the netlist, SPEF and standalone
-  SDC give sign-off's worst slacks within 0.1 ps (setup 16.7 ps at SS and
-  208.8 ps at FF, hold 22.5 ps at SS and 6.3 ps at FF, in func; shift
-  4,663.8 and 4,821.9 ps of setup), and every Liberty model meets every
-  port group's budget.
+  SDC give sign-off's worst slacks within 0.1 ps (setup 16.5 ps at SS and
+  205.0 ps at FF, hold 23.3 ps at SS and 5.3 ps at FF, in func; shift
+  4,671.1 and 4,830.3 ps of setup), and every Liberty model meets every
+  port group's budget, with at least 5.8 ps of slack (report-stream input
+  hold at FF, functional model).
 
 What the views do not model
 ---------------------------
@@ -475,7 +477,7 @@ What the views do not model
 - The SRAM views are typical only, so SRAM timing, power and IR drop are
   estimates.
 - DRC was sampled by the sign-off command, on 47 of the die's 234 windows
-  in the eighth sign-off.
+  in revision B's sign-off of each grade.
 - There is no device-level LVS, because ASAP7 has no LVS deck. The metal and
   vias were traced to the cell pins. The SRAMs are black boxes to DRC and LVS.
 - The kit has no antenna rules, so antennas were not checked.

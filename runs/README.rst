@@ -379,3 +379,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      -
      -
      - 10,146 of 10,146 bits compared, 0 mismatches; one SRAM's data inverted gives 128
+   * - `Release 2.0 <release_2.0.rst>`_, make signoff and the release runs of both grades
+     - 42a9155
+     - whole sign-off, release bars, views read back, slot check, both grades
+     - +19.0 and +16.5 (sign-off)
+     - 0
+     - +2.2 and +5.3 (sign-off)
+     - as revision B
+     - 0
+     - the same netlists and DEFs as the recorded layouts; SIGNOFF PASS on both, release true
