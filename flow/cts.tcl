@@ -38,82 +38,10 @@ foreach macro [find_instances */u_macro] {
   $iterm disconnect
 }
 
-# LARGE GATED GROUPS
-# The tree builder copies a clock gate only where it sees fit, and a gate that
-# it leaves whole clocks its flops across the register file or a lane through
-# one or two buffer levels, early near the gate and late far from it (40 ps
-# within a lane's 460 flops on one placement). With a size set for the grade,
-# every gate with more flops than that is copied before the tree, one copy
-# for each compact group of about that many flops, cut by halving the group
-# across its longer side. Each copy takes the gate's clock, enable and test
-# enable and sits at its group's centre.
-proc split_group {points count} {
-  if {$count <= 1 || [llength $points] < 2} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $points]
-  set first [expr {$count / 2}]
-  set cut [expr {[llength $sorted] * $first / $count}]
-  return [concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [split_group [lrange $sorted $cut end] [expr {$count - $first}]]]
-}
-
-set copies 0
-if {$cts_gate_group_size > 0} {
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set output [$gate findITerm GCLK]
-    set net [$output getNet]
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $output} {
-        set box [[$iterm getInst] getBBox]
-        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-    set count [expr {int(ceil(double([llength $points]) / $cts_gate_group_size))}]
-    if {$count < 2} {
-      continue
-    }
-    set index 0
-    foreach group [split_group $points $count] {
-      set xs [lmap point $group {lindex $point 1}]
-      set ys [lmap point $group {lindex $point 2}]
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      if {$index == 0} {
-        set copy $gate
-      } else {
-        set name [regsub -all {[\\/\[\]\.]+} [$gate getName] _]
-        set copy [odb::dbInst_create $block [$gate getMaster] "group_${index}_$name"]
-        foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set copy_net [odb::dbNet_create $block "group_${index}_${name}_clock"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach point $group {
-          [lindex $point 0] disconnect
-          [lindex $point 0] connect $copy_net
-        }
-        incr copies
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      incr index
-    }
-    puts "gate [$gate getName]: [llength $points] flops in $count groups"
-  }
-}
-if {$copies > 0} {
-  detailed_placement
-  estimate_parasitics -placement
-}
+# GATE STRUCTURE
+# Which gates are copied, into groups of how many flops and where, before the
+# tree is built.
+source [file dirname [info script]]/clock_gates.tcl
 
 # TREES
 # The register clock pins may see at most 60 ps of slew at the typical
@@ -121,9 +49,54 @@ if {$copies > 0} {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels \
   -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
 
-# Each SRAM joins the leaf net of the nearest flop on its own clock that no
-# clock gate feeds.
-foreach {macro source} $macro_clocks {
+# CLOCK ARRIVALS
+# The late arrival at each register of a clock, at SS, as the data paths see
+# it.
+proc clock_latencies {clock {flops_only 0}} {
+  set registers [all_registers -clock $clock -edge_triggered]
+  if {$flops_only} {
+    set flops {}
+    foreach cell $registers {
+      if {![string match fakeram* [get_property $cell ref_name]]} {
+        lappend flops $cell
+      }
+    }
+    set registers $flops
+  }
+  set latencies {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+      -to [get_pins -of_objects $registers -filter "direction == input && is_clock == 0"]] {
+    # A set_max_delay that ignores clock latency reports none.
+    if {![$path is_path_delay]} {
+      lappend latencies [sta::time_sta_ui [$path target_clk_delay]]
+    }
+  }
+  return $latencies
+}
+
+proc latency_summary {clock} {
+  set latencies [lsort -real [clock_latencies $clock]]
+  set total 0.0
+  foreach latency $latencies {
+    set total [expr {$total + $latency}]
+  }
+  set count [llength $latencies]
+  return [list mean [expr {$total / $count}] min [lindex $latencies 0] max [lindex $latencies end] count $count]
+}
+
+# SRAM CLOCKS
+# Each SRAM takes its clock near the nearest flop on its own clock that no
+# clock gate feeds. Every SRAM input must hold its data 50 ps past the clock
+# at every corner, and the SRAMs' paths have hundreds of ps of setup to spare
+# (plan, gate structure), so an SRAM is clocked ahead of that leaf's flops:
+# it gets a buffer of its own, beside the leaf's, on the tree net
+# cts_sram_clock_levels buffers above the leaf, or fewer levels where its
+# edge would come more than cts_sram_clock_lead ps before the earliest flop
+# of its clock, so that it widens the skew by that much at most. At no level
+# above the leaf, it joins the leaf net, whose buffer is made the strongest
+# of the tree, since an SRAM clock pin loads a net as much as fifty flops do.
+proc nearest_leaf {macro source} {
+  set block [ord::get_db_block]
   set pin [[$macro findITerm clk] getBBox]
   set best ""
   set best_distance 1e12
@@ -142,16 +115,82 @@ foreach {macro source} $macro_clocks {
   if {$best eq ""} {
     fail "no ungated $source leaf net for [$macro getName]"
   }
-  [$macro findITerm clk] connect $best
-  puts "[$macro getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  return $best
+}
 
-  # An SRAM clock pin loads its leaf as much as fifty flops do, so the
-  # leaf's buffer is made the strongest of the tree.
-  foreach iterm [$best getITerms] {
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      replace_cell [$iterm getInst] $cts_sram_leaf_buffer
+      return [$iterm getInst]
     }
   }
+  return ""
+}
+
+# The tree net that many buffers above a net, or "" where the tree has fewer.
+proc net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc sram_latency {macro} {
+  set pins [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+  # A set_max_delay that ignores clock latency reports none.
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 -to $pins] {
+    if {![$path is_path_delay]} {
+      return [sta::time_sta_ui [$path target_clk_delay]]
+    }
+  }
+  fail "no path on the clock into [$macro getName]"
+}
+
+set sram_buffers 0
+foreach {macro source} $macro_clocks {
+  set leaf [nearest_leaf $macro $source]
+  set name [regsub -all {[\\/\[\]\.]+} [$macro getName] _]
+  set placed 0
+  for {set levels $cts_sram_clock_levels} {$levels > 0 && !$placed} {incr levels -1} {
+    set net [net_above $leaf $levels]
+    if {$net eq ""} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] $cts_sram_leaf_buffer] "clkbuf_sram_$name"]
+    [$buffer findITerm A] connect $net
+    set sram_net [odb::dbNet_create $block "clknet_sram_$name"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    [$macro findITerm clk] connect $sram_net
+    $buffer setLocation {*}[[net_driver $leaf] getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set earliest [tcl::mathfunc::min {*}[clock_latencies $source 1]]
+    set latency [sram_latency $macro]
+    if {$latency >= $earliest - $cts_sram_clock_lead} {
+      puts "[$macro getName] clock from [$buffer getName] on [$net getName], $levels levels above [$leaf getName]: [format %.1f $latency] ps, earliest flop [format %.1f $earliest] ps"
+      set placed 1
+      incr sram_buffers
+    } else {
+      puts "[$macro getName] clock $levels levels above [$leaf getName] at [format %.1f $latency] ps, earliest flop [format %.1f $earliest] ps: too early"
+      [$macro findITerm clk] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $sram_net
+    }
+  }
+  if {!$placed} {
+    [$macro findITerm clk] connect $leaf
+    puts "[$macro getName] clock on [$leaf getName]"
+    replace_cell [net_driver $leaf] $cts_sram_leaf_buffer
+  }
+}
+if {$sram_buffers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # SLOW TREE NETS
@@ -238,29 +277,6 @@ repair_design
 # clk_cfg at or just after clk_core. The wide buses cross from clk_cfg to
 # clk_core (settings, codebook words into the SRAMs) and few cross back, so an
 # early clk_cfg would cost a hold buffer on every bit.
-proc clock_latencies {clock} {
-  set registers [all_registers -clock $clock -edge_triggered]
-  set latencies {}
-  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
-      -to [get_pins -of_objects $registers -filter "direction == input && is_clock == 0"]] {
-    # A set_max_delay that ignores clock latency reports none.
-    if {![$path is_path_delay]} {
-      lappend latencies [sta::time_sta_ui [$path target_clk_delay]]
-    }
-  }
-  return $latencies
-}
-
-proc latency_summary {clock} {
-  set latencies [lsort -real [clock_latencies $clock]]
-  set total 0.0
-  foreach latency $latencies {
-    set total [expr {$total + $latency}]
-  }
-  set count [llength $latencies]
-  return [list mean [expr {$total / $count}] min [lindex $latencies 0] max [lindex $latencies end] count $count]
-}
-
 estimate_parasitics -placement
 set core_clock [lindex $clock_pins 0]
 set cfg_clock [lindex $clock_pins 1]
@@ -268,7 +284,7 @@ for {set round 0} {$round < 8} {incr round} {
   set core [latency_summary $core_clock]
   set cfg [latency_summary $cfg_clock]
   puts "round $round: $core_clock $core, $cfg_clock $cfg"
-  set difference [expr {[dict get $core mean] - [dict get $cfg mean]}]
+  set difference [expr {[dict get $core mean] + $cts_balance_offset - [dict get $cfg mean]}]
   if {$difference <= 0 && -$difference < $cts_balance_tolerance} {
     break
   }

@@ -74,8 +74,8 @@ $(FLOW_BUILD)/place.odb: $(call flow_stamp,flow/place.tcl $(FLOW_COMMON) $(FLOW_
     $(call flow_sections,PLACEMENT REGIONS ROUTING TIMING_REPAIR)
 	$(call flow_run,flow/place.tcl,place)
 
-$(FLOW_BUILD)/cts.odb: $(call flow_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/scan_lib.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb) \
-    $(call flow_sections,CLOCK_TREE SCAN PINS REGIONS ROUTING TIMING_REPAIR)
+$(FLOW_BUILD)/cts.odb: $(call flow_stamp,flow/cts.tcl flow/clock_gates.tcl flow/scan_reorder.tcl flow/scan_lib.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb) \
+    $(call flow_sections,CLOCK_TREE CLOCK_GATES SCAN PINS REGIONS ROUTING TIMING_REPAIR)
 	$(call flow_run,flow/cts.tcl,cts)
 
 $(FLOW_BUILD)/grt.odb: $(call flow_stamp,flow/grt.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb) \
@@ -158,6 +158,37 @@ doc/gre_layout$(grade_tag).png: $(FLOW_BUILD)/gre_final_cells.png
 	$(CONVERT) $< -alpha off -colors 48 PNG8:$@
 
 flow-picture: $(FLOW_BUILD)/gre_final.png $(FLOW_BUILD)/gre_final_cells.png
+
+# CLOCK STRUCTURE
+# Gates, copies, tree buffers and the arrival at every clock sink of a stage,
+# at SS and at FF. After the tree and global routing the stage's own estimate
+# is read; at the final stage the layout's extracted parasitics, so that the
+# figures are the clocks check's.
+STRUCTURE_STAGE ?= final
+STRUCTURE_DIR ?= build/clock_structure$(grade_tag)/$(STRUCTURE_STAGE)
+.PHONY: clock-structure clock-picture
+clock-structure: $(FLOW_BUILD)/$(STRUCTURE_STAGE).odb
+	@mkdir -p $(STRUCTURE_DIR)
+	@for corner in ss ff; do \
+	  STRUCTURE_STAGE=$(STRUCTURE_STAGE) STRUCTURE_CORNER=$$corner STRUCTURE_OUT=$(STRUCTURE_DIR) \
+	    STRUCTURE_SPEF=$(if $(filter final,$(STRUCTURE_STAGE)),$(FLOW_BUILD)/gre.spef) \
+	    $(PNR) -no_init -no_splash -exit scripts/clock_structure.tcl > $(STRUCTURE_DIR)/$$corner.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ] || ! grep -q '^DONE clock structure' $(STRUCTURE_DIR)/ss.log || \
+	    ! grep -q '^DONE clock structure' $(STRUCTURE_DIR)/ff.log; then \
+	  grep -h -E 'ERROR|Error' $(STRUCTURE_DIR)/ss.log $(STRUCTURE_DIR)/ff.log | head -n 5; \
+	  echo "FAIL clock-structure: see $(STRUCTURE_DIR)"; exit 1; \
+	fi
+	@set -o pipefail; for corner in ss ff; do echo "$$corner:"; $(PYTHON) scripts/clock_structure.py $(STRUCTURE_DIR)/$$corner --groups 12 \
+	  | tee $(STRUCTURE_DIR)/$$corner.txt || exit 1; done
+
+clock-picture: clock-structure
+	$(PYTHON) scripts/clock_picture.py $(STRUCTURE_DIR)/ss $(FLOW_BUILD)/gre_clock_tree.png \
+	  --title "gre$(grade_tag): clock tree of the $(STRUCTURE_STAGE) layout"
+
+# The committed clock-tree picture, one a grade.
+doc/gre_clock_tree$(grade_tag).png: $(FLOW_BUILD)/gre_clock_tree.png
+	$(CONVERT) $< -alpha off -colors 48 PNG8:$@
 
 # CHECKS
 # CI places the design and fails on an unconstrained endpoint, a constraint

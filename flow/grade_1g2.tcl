@@ -4,9 +4,13 @@
 # read after flow/settings.tcl, section by section.
 
 # CLOCK TREE
-# The tree builder left five word gates and both lane gates whole on this
-# grade's placement, and the tree came out with 66.6 ps of skew at SS.
-set cts_gate_group_size 64
+# At 833 ps the crossings from clk_cfg into clk_core have no room for a later
+# clk_cfg (-37 ps of setup at global routing with it 25 ps later), and the
+# register file's gate copies come latest in this grade's tree, so clk_cfg
+# is balanced as in release 2.0 and no SRAM comes before the earliest flop
+# (plan, gate structure).
+set cts_balance_offset 0
+set cts_sram_clock_lead 0
 
 # RECOVERY
 # In this grade's layouts the detailed routes never lowered the worst setup

@@ -90,8 +90,9 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 16                 ;# flops on one leaf buffer, for sharp edges at the flops
-set cts_gate_group_size 0                ;# flops of a gate's copy made before the tree; 0 leaves copies to the tree builder
 set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_L
+set cts_sram_clock_levels 2             ;# tree levels above its leaf net that an SRAM may take its clock from, by a buffer of its own
+set cts_sram_clock_lead 10              ;# ps by which an SRAM may come before the earliest flop of its clock
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_sink_slew 55                    ;# ps at SS, held under 60 ps at TT after routing
@@ -103,7 +104,15 @@ set cts_skew_aim 52                      ;# the tree's own bound, with room for 
 set cts_latency_limit 350
 set cts_skew_limit 80
 set cts_balance_buffer BUFx4_ASAP7_75t_L
-set cts_balance_tolerance 25            ;# ps by which the mean of clk_cfg may follow that of clk_core
+set cts_balance_offset 25               ;# ps by which the mean of clk_cfg follows that of clk_core at least
+set cts_balance_tolerance 25            ;# ps by which it may follow beyond that
+
+# CLOCK GATES
+# The gate structure (flow/clock_gates.tcl; plan, gate structure).
+set cts_gate_group_size 64               ;# flops of one gate or copy at most
+set cts_gate_group_span 25               ;# um along either side of a group's box at most
+set cts_gate_group_least 8               ;# a group of this many flops or fewer is not halved for its span
+set cts_gate_copies_by_tree 0            ;# 1 lets the tree builder copy gates further
 
 # TIMING REPAIR
 set setup_margin 0
