@@ -7,9 +7,9 @@ proc gate_group_extent {points} {
   return [list $width $height]
 }
 
-# A group over the size bound is cut into as many groups as the bound asks,
-# by halving across its longer side; one over the span alone is halved once
-# more, unless it is already small.
+# A group over the size bound is cut across its longer side into as many
+# groups as the bound asks, in proportion. A group within it but over the
+# span is halved, and so on, unless it is already small.
 proc split_gate_group {points size span least} {
   set count [llength $points]
   lassign [gate_group_extent $points] width height
@@ -30,7 +30,8 @@ proc split_gate_group {points size span least} {
 
 # COPIES
 # Each copy takes the gate's clock, enable and test enable and sits at the
-# centre of its group's box. The gate itself keeps the first group.
+# centre of its group's box. The gate itself keeps the group nearest to it,
+# since it may belong to a fenced region that its other groups lie outside.
 proc copy_clock_gates {size span least} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +62,24 @@ proc copy_clock_gates {size span least} {
     }
     incr split
     set name [regsub -all {[\\/\[\]\.]+} [$gate getName] _]
+    set box [$gate getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach group $groups {
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      set distance [expr {abs(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - $gate_x) + \
+        abs(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - $gate_y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set groups [concat [lrange $groups $nearest $nearest] [lreplace $groups $nearest $nearest]]
     set index 0
     set sizes {}
     foreach group $groups {

@@ -46,6 +46,9 @@ source [file dirname [info script]]/clock_gates.tcl
 # TREES
 # The register clock pins may see at most 60 ps of slew at the typical
 # corner. The tree builder's own options for that come from the tool hook.
+if {[llength $cts_gate_dont_use] > 0} {
+  set_dont_use $cts_gate_dont_use
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels \
   -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
 
@@ -87,8 +90,8 @@ proc latency_summary {clock} {
 # SRAM CLOCKS
 # Each SRAM takes its clock near the nearest flop on its own clock that no
 # clock gate feeds. Every SRAM input must hold its data 50 ps past the clock
-# at every corner, and the SRAMs' paths have hundreds of ps of setup to spare
-# (plan, gate structure), so an SRAM is clocked ahead of that leaf's flops:
+# at every corner, and most SRAM paths have hundreds of ps of setup to spare
+# (plan, gate structure), so an SRAM may be clocked ahead of that leaf's flops:
 # it gets a buffer of its own, beside the leaf's, on the tree net
 # cts_sram_clock_levels buffers above the leaf, or fewer levels where its
 # edge would come more than cts_sram_clock_lead ps before the earliest flop
@@ -295,6 +298,9 @@ for {set round 0} {$round < 8} {incr round} {
   insert_buffer -net [$net getName] -buffer_cell $cts_balance_buffer -buffer_name ${early}_balance_$round \
     -net_name ${early}_balance_$round -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 1.0}]]
   estimate_parasitics -placement
+}
+if {$round == 8} {
+  fail "clk_cfg not balanced $cts_balance_offset to [expr {$cts_balance_offset + $cts_balance_tolerance}] ps after clk_core in 8 rounds"
 }
 
 # REPAIR AGAINST THE TREE

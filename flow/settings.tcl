@@ -113,6 +113,7 @@ set cts_gate_group_size 64               ;# flops of one gate or copy at most
 set cts_gate_group_span 25               ;# um along either side of a group's box at most
 set cts_gate_group_least 8               ;# a group of this many flops or fewer is not halved for its span
 set cts_gate_copies_by_tree 0            ;# 1 lets the tree builder copy gates further
+set cts_gate_dont_use {}                  ;# gate cells that the tree builder may not size to
 
 # TIMING REPAIR
 set setup_margin 0
