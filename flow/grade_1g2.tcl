@@ -4,11 +4,11 @@
 # read after flow/settings.tcl, section by section.
 
 # CLOCK TREE
-# At 833 ps the crossings from clk_cfg into clk_core have no room for a later
-# clk_cfg (-37 ps of setup at global routing with it 25 ps later), and the
-# register file's gate copies come latest in this grade's tree, so clk_cfg
-# is balanced as in release 2.0 and no SRAM comes before the earliest flop
-# (plan, gate structure).
+# The register file's gate copies come latest in this grade's tree, so no
+# SRAM is clocked before the earliest flop. clk_cfg keeps release 2.0's
+# balance: the one trial with the offset missed setup by 37 ps on a report
+# table address path, and this grade has no hold-buffer target (plan, gate
+# structure).
 set cts_balance_offset 0
 set cts_sram_clock_lead 0
 
