@@ -11,7 +11,8 @@ plan (plan, Speed grade 1.2 GHz) one more, U1 to U4. The functional ECO of
 release 1.4 (plan, Pair-correlation limit) was reviewed with its RTL patch,
 V1 to V6. Revision B holds that patch in the RTL line for line, so no RTL
 line is new to review; rows V1 to V6 now name the runs on revision B's
-layouts, and the release 1.4 runs that covered them first.
+layouts, and the release 1.4 runs that covered them first. Release 2.1's gate
+structure (plan, Gate structure) was reviewed in the same way, W1 to W6.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,72 @@ layouts, and the release 1.4 runs that covered them first.
        reset in every cycle of a write: the register reads the written
        value, the core holds 0x1FFF unless the write reached it after the
        reset) and ``limit_reset`` (the control reset).
+   * - W1
+     - The span rule was said to halve groups until each keeps both bounds.
+       The code cuts by count in proportion (154 flops become 51 and 103)
+       and never cuts a group of 8 flops or fewer, so 36 groups still span
+       more than 25 um, one of them 6 set-command flops over 112 um, two
+       buffers below its copy.
+     - low
+     - The section describes the cut as coded and counts the wide groups
+       that remain (37 and 35 on the two layouts); the code comment says
+       the same.
+     - ``make clock-structure`` on both grades' release 2.1 layouts; the
+       own ``check-clocks`` and sign-off ``clocks`` for the skew they leave.
+   * - W2
+     - A lane's gate belongs to the lane's fenced region, yet it kept the
+       first group of its flops, in the register file. Legalization left it
+       46 and 36 um from those flops.
+     - medium
+     - The gate keeps the group nearest to it; the other groups get copies,
+       which join no region.
+     - ``make clock-structure`` on both release 2.1 layouts: each lane's
+       gate stands within 0.4 um of its group's centre.
+   * - W3
+     - The SRAM lead was said to widen the skew by at most the lead. It is
+       measured after the tree on the placement estimate, and routed it came
+       to 12.7 ps in the 1.0 GHz grade. In the 1.2 GHz grade two levels are
+       always too early, so every SRAM hangs one level up and is clocked with
+       its flops, not ahead. The hold figures credited the SRAM change with
+       all of release 2.0's difference.
+     - medium
+     - The section says where the lead is measured, gives the routed lead,
+       the skew among flops alone (36.9 and 48.9 ps), the 1.2 GHz case, and
+       the hold buffers of the SRAM change by trial.
+     - Own ``check-clocks`` and sign-off ``clocks`` (SRAM clock pins
+       included) on both grades; ``make clock-structure``.
+   * - W4
+     - The ``clk_cfg`` offset's costs were not given: routed it came to
+       52 ps at SS on the first layout, outside the stated window, the
+       crossings into ``clk_core`` lose setup by as much and those into
+       ``clk_cfg`` lose hold. The balance loop could end outside its window
+       unseen. The 1.2 GHz grade's reason (37 ps of setup) was not a
+       crossing. The integration notes still said 0 to 25 ps.
+     - medium
+     - The section gives the routed offset (47.8 ps at SS, 30.1 ps at FF),
+       the crossings' slack in both directions (257.4 ps setup, 22.2 ps
+       hold) and the 1.2 GHz trial's real miss, a report-table address
+       path. The tree stage stops if eight rounds leave ``clk_cfg`` outside
+       its window. The integration notes give each grade's offset.
+     - Sign-off ``slack`` and ``crossings`` in both modes on both grades.
+   * - W5
+     - Trades that the trials do not support: the 128-flop figure was the
+       1.0 GHz grade's, a 32-flop bound there gave 44 ps, the hold buffers
+       of the span bound were not mostly scan hops, the setup lost at global
+       routing and the clock power were missing.
+     - low
+     - Each trade names its trials and figures, with the setup at global
+       routing and the measured clock power of the 1.0 GHz grade, whose
+       target stays open.
+     - The trials of the run records (clock structure); sign-off ``power``
+       with ``make breakdown`` and ``make idle-power`` on both grades.
+   * - W6
+     - Stale or loose statements: the builder was still said to copy gates
+       (Floorplan, Clock gating), release 2.0's 1.2 GHz builder was given
+       202 gates (it was 204), the word groups span up to 25 um, the 55 ps
+       skew aim of the release was not stated, and the mean insertion falls
+       under the 250 to 300 ps aim.
+     - low
+     - The text is corrected and states the 55 ps figure and the mean
+       insertion.
+     - Own ``check-clocks`` on both grades.

@@ -505,8 +505,9 @@ the workload). A gate for each block of eight store entries was tried: the
 blocks' clocks fell to about 0.005 of the cycles, but the tree builder copied
 the fifteen gates 99 more times, each copy clocked in every cycle, and the
 store's clock power rose from 0.144 to 0.240 mW (run records, clock gating).
-With the register file's 16 word gates, the RTL holds 93 gates. The tree
-builder may copy a gate, and every copy takes the same enable.
+With the register file's 16 word gates, the RTL holds 93 gates (94 since
+revision B). The layout copies a gate into groups of nearby flops (Gate
+structure), and every copy takes the same enable.
 
 A few enables deserve note:
 
@@ -531,6 +532,139 @@ flops (eighth sign-off, ``make clock-gates``). An enable therefore has the perio
 setup of 40 to 55 ps at SS and the uncertainty. Sign-off times every enable
 pin against the gate's own clock, and the slew at every gate output falls
 under its electrical checks.
+
+Gate structure
+~~~~~~~~~~~~~~
+
+Which gates are copied, into groups of how many flops and where, is decided
+by the layout flow before the tree is built, by one rule for both grades. Up
+to release 2.0 the tree builder made the copies. Its copies follow the
+placement, so every new netlist got a different tree. In release 2.0 the
+1.0 GHz tree left the fetch unit's set-command gate whole, its 154 flops were
+clocked about 35 ps after the command receiver's flops that launch into them,
+and 203 hold buffers went onto that one path. The 1.2 GHz tree copied the 204
+gates and copies it was given into 1,016, each clocked in every cycle, and
+the clock network drew 5.0 of the own cells' 8.4 mW.
+
+The tree stage finds the gates by their cell and their flops by the gate's
+output net, and then:
+
+- copies a gate that has more than 64 flops, or whose flops spread more than
+  25 um along either side of their bounding box. A group over 64 flops is cut
+  across the longer side of its box into as many groups as the count needs,
+  in proportion (154 flops become 51 and 103, then 51, 51 and 52). A group
+  within the count but over the span is halved the same way, unless it has
+  8 flops or fewer.
+- places each copy, with the gate's clock, enable and test enable, at the
+  centre of its group's box. The gate itself keeps the group nearest to it,
+  because a lane's gate belongs to the lane's fenced region and would be
+  legalized back into it, up to 50 um from a group in the register file.
+  Copies join no region, so the copies of register-file groups are legalized
+  onto the file's edge.
+- lets the tree builder copy no gate. The builder builds the branch below
+  each gate and copy, sizes the gates for their load, and balances the
+  branches against one another and against the ungated flops.
+- gives each SRAM a clock buffer of its own on the tree net two levels above
+  the leaf of the nearest ungated flop, or one level where two would bring
+  its edge more than the grade's lead before the earliest flop. The lead is
+  measured right after the tree, on the placement estimate: 10 ps in the
+  1.0 GHz grade and 0 in the 1.2 GHz grade. One level up, the SRAM's buffer
+  stands beside the leaf's, so the SRAM is clocked with its flops rather
+  than ahead of them.
+- balances ``clk_cfg`` to arrive 25 to 50 ps after ``clk_core`` in the
+  1.0 GHz grade, and 0 to 25 ps after it in the 1.2 GHz grade, each on the
+  placement estimate after the tree. The stage stops if eight buffers at the
+  early root do not bring it there.
+
+The bound of 64 flops is four leaf buffers of 16 flops, the tree's cluster
+size, so a copy drives at most one level of leaf buffers. The bound of
+25 um leaves whole the register file's 64-flop word groups, which span 23 to
+25 um of slices, and cuts the scattered groups, such as the set-command
+gate's 51 flops across 130 by 71 um. Groups of 8 flops or fewer are not cut
+for their span, so that scattered small gates do not turn into many one-flop
+copies: 37 such groups (208 flops) span more than 25 um in the 1.0 GHz
+layout and 35 in the 1.2 GHz layout, and the builder hangs them a buffer or
+two below their gate.
+
+On the layouts the builder's balance holds. The register-file copies get
+their clock at about 170 ps at SS and take about 80 ps more to their flops,
+while the gates with 16 flops or fewer get theirs at about 215 ps and take
+about 30 ps. The skew that remains among the flops (36.9 ps at 1.0 GHz,
+48.9 ps at 1.2 GHz, SS) comes from within the larger groups, from the
+ungated flops, which lie all over the die, and from the balance, which the
+builder does not make exact. In the 1.0 GHz grade two SRAMs come 12.7 ps
+before the earliest flop once routed, which takes that grade's skew to
+49.6 ps.
+
+Each choice trades as follows, by the trials of the run records (clock
+structure):
+
+- Copies made before the tree, against copies by the builder: 204 gates and
+  copies against 992 for the same 64-flop bound in the 1.0 GHz grade, with
+  38 against 44 ps of skew after the tree. Every copy is clocked in every
+  cycle, so fewer copies spend less clock power at rest. The builder's
+  copies drive their flops directly and need few tree buffers (119 against
+  799).
+- The count bound: 128 flops gave 53 ps of skew after the tree and 32 flops
+  44 ps in the 1.0 GHz grade, and 32 flops 82 ps in the 1.2 GHz grade, where
+  the lanes' copies came up to 75 ps apart.
+- The span bound took the skew after global routing from 44.8 to 34.3 ps in
+  the 1.0 GHz grade, for 154 more copies and 103 more hold buffers after the
+  tree. The SRAM and ``clk_cfg`` changes below then took setup at global
+  routing from +26.0 to +9.5 ps, which the recovery and the routes gave back
+  (+19.5 ps at sign-off on the first layout of trial t).
+- SRAM clocks ahead of their flops took the hold buffers on SRAM inputs
+  from about 200 to about 40 after the tree (1.0 GHz trials), and to 107 on
+  the final layout (release 2.0: 395). The inputs keep 78 ps of setup or
+  more at 1.0 GHz (the report table's address, at SS in the flow's view). The lead widens the skew by
+  about itself, and two levels came 35 to 40 ps early in the 1.2 GHz grade,
+  whose register-file copies come latest, so that grade takes no lead.
+- A later ``clk_cfg`` takes hold repair off the crossings into ``clk_core``
+  (codebook words, settings): after global routing 312 hold buffers against
+  524 with the SRAM change, 687 against 721 without it. Routed, ``clk_cfg``
+  comes 47.8 ps after ``clk_core`` at SS and 30.1 ps at FF. The crossings
+  into ``clk_core`` keep 257.4 ps of setup at SS (release 2.0: 240.5 ps),
+  and those from ``clk_core`` into ``clk_cfg`` (the read data and the
+  handshake acknowledges) 22.2 ps of hold at FF (release 2.0: 42.6 ps). The
+  1.2 GHz grade's one trial with the offset missed setup by 37 ps on a
+  report-table address path, and that grade has no hold-buffer target, so it
+  keeps release 2.0's balance.
+- Clock power: the structure costs the 1.0 GHz grade clock power on the
+  workload. On the first layout of trial t the tree buffers drew 1.449 mW
+  and the gates 0.534 mW, against 1.265 and 0.274 mW in release 2.0. The
+  builder sizes most gates as SLVT ICGx3 to ICGx5 to drive their leaf
+  buffers, and the tree above the gates is larger. Barring those sizes made
+  the builder add 116 and 248 tree buffers and took the skew after global
+  routing to 54 and 95 ps. The 1.2 GHz grade's clock network drops, since it
+  loses 653 gates and copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 2.1 layout
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - Gates and copies (RTL gates copied)
+     - 358 (77 of 94)
+     - 363 (79 of 94)
+   * - Tree buffers above the gates, below them
+     - 143, 583
+     - 152, 594
+   * - ``clk_core`` insertion at most, skew SS / FF
+     - 260.6 ps, 49.6 / 32.1 ps
+     - 293.3 ps, 48.9 / 39.0 ps
+   * - ``clk_cfg`` insertion at most, skew SS / FF
+     - 305.7 ps, 29.9 / 18.7 ps
+     - 272.1 ps, 6.8 / 7.4 ps
+   * - Hold buffers
+     - 448
+     - 777
+
+Release 2.1 holds ``clk_core`` skew to 55 ps at SS and FF in both modes,
+inside the plan's 60 ps aim and the 80 ps limit. The mean insertion of
+``clk_core`` fell to 244 and 264 ps at SS, at or under the 250 to 300 ps
+aim, which no limit binds. The SoC sees each clock's insertion in the
+block's timing models.
 
 Resets
 ~~~~~~
@@ -677,26 +811,30 @@ would cover the west edge that the 67 report pins need.
 
 Both clock trees are built to about the same insertion delay from LVT
 buffers, with clock wires on M5 and above. ``clk_cfg`` is balanced to arrive
-with ``clk_core`` or up to 25 ps after it, because the wide buses cross from
-``clk_cfg`` to ``clk_core`` (the settings copy, the codebook words into the
-SRAMs) and an early ``clk_cfg`` costs a hold buffer on every bit. The plan aims at 250 to 300 ps with skew
-under 60 ps. A leaf buffer drives at most 16 flops, and a leaf that also
-clocks an SRAM is the strongest buffer of the tree, because the SRAM clock pin
-loads it as much as fifty flops do.
+after ``clk_core``, because the wide buses cross from ``clk_cfg`` to
+``clk_core`` (the settings copy, the codebook words into the SRAMs) and an
+early ``clk_cfg`` costs a hold buffer on every bit (Gate structure gives the
+offset of each grade). The plan aims at 250 to 300 ps with skew under 60 ps.
+A leaf buffer drives at most 16 flops. An SRAM clock pin loads a net as much
+as fifty flops do, so the buffer that clocks an SRAM is the strongest of the
+tree.
 
 The register file sets the skew of ``clk_core``. Each of its sixteen word
 clock gates clocks 256 flops, eight in every slice, spread over the whole
 48 x 49 um file. Behind one gate the tree builder first laid a single level of
 sixteen leaf buffers across the file, so the flops of one word arrived up to
 28 ps apart and the file as a whole 55 ps apart and 30 ps after the rest of the
-tree. The tree builder now copies the word gates, so that each copy clocks a
-compact group of slices, and bounds the tree's own skew at 52 ps. On the sixth
+tree. From the sixth sign-off the tree builder copied the word gates, so
+that each copy clocked a compact group of slices, and bounded the tree's own
+skew at 52 ps. Since release 2.1 the layout makes those copies itself (Gate
+structure). On the sixth
 sign-off's layout ``clk_core`` had a mean arrival of 233 ps at SS and 42 ps of
 skew (44 ps at SS and 39 ps at FF by the project's own check, SRAM clock pins
 included), against 64 ps before (run records, clock skew).
 
-The tree builder does not copy every word gate, and which it copies follows
-the placement. An uncopied gate drives its sixteen leaf buffers across the
+Up to release 2.0 the tree builder did not copy every word gate, and which
+it copied followed the placement. Since release 2.1 the flow copies the
+gates itself (Gate structure), and the twins below stay as a guard. An uncopied gate drives its sixteen leaf buffers across the
 file through one buffer and one net, and the far leaves then see slow edges.
 After the tree, every buffer whose slowest edge at a leaf buffer exceeds
 60 ps at SS gets a twin on the same input, beside it, and the two share the
@@ -861,14 +999,13 @@ grades read their pins from one frozen pin placement, taken from the release
 of the 419 pins of the 1.2 GHz netlist elsewhere.
 
 The register file's word gates and the lanes' gates each clock 256 to 460
-flops. In the 1.0 GHz grade the tree builder copies most of them into compact
-groups, and the twins of Floorplan take care of the rest. On the 1.2 GHz
-grade's placement it left both lane gates and five word gates whole, and
-``clk_core`` came out with 66.6 ps of skew. The grade therefore copies every
-gate with more than 64 flops before the tree is built, one copy for each
-group of about 64 flops cut by location, and the builder then builds a
-compact branch under each copy (run records, the 1.2 GHz grade). The
-1.0 GHz grade leaves the copies to the builder, as released.
+flops. On the 1.2 GHz grade's placement in release 1.3 the tree builder left
+both lane gates and five word gates whole, and ``clk_core`` came out with
+66.6 ps of skew, so the grade copied every gate with more than 64 flops
+before the tree (run records, the 1.2 GHz grade). The builder still copied
+those copies further, to 1,016 gates. Since release 2.1 both grades build the
+structure of Gate structure, and the grade differs only in the SRAM lead and
+the ``clk_cfg`` offset.
 
 Pair-correlation limit
 ----------------------
