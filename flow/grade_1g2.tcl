@@ -19,3 +19,7 @@ set cts_sram_clock_lead 0
 # down, which the stage mends by restoring at most 11 cells. The margin stays
 # at 10 ps, as in the 1.0 GHz grade.
 set recover_setup_margin 10
+
+# ECO
+# This grade holds at least 0 ps at sign-off: 4.9 ps with 1 ps to spare.
+set eco_hold_margin 6

@@ -138,8 +138,8 @@ set recover_vt_steps {SL L L R}          ;# SLVT to LVT, then LVT to RVT
 # ECO
 # Per endpoint, the sign-off view reads hold at most 4.9 ps below the flow's
 # where either reads under 30 ps, and setup above it on every endpoint under
-# 50 ps (plan, hold margin).
-set eco_hold_margin 6
+# 50 ps (plan, hold margin). This grade holds at least 4 ps at sign-off.
+set eco_hold_margin 9
 set eco_setup_margin 0
 
 # FINISH
