@@ -14,16 +14,16 @@ gre,synth_cells,35333
 gre,timed_endpoints,42232
 gre,wire_length_um,309242
 gre_1g2,bench_cycles_per_set,392
-gre_1g2,cell_area_um2,7452.38
+gre_1g2,cell_area_um2,7297.25
 gre_1g2,core_area_um2,20851.3
 gre_1g2,die_area_um2,22135.2
-gre_1g2,excepted_endpoints,4174
+gre_1g2,excepted_endpoints,2868
 gre_1g2,exceptions,6
-gre_1g2,hold_slack_ns,0.00534
+gre_1g2,hold_slack_ns,0.00402
 gre_1g2,max_delays_ns,12.4999
 gre_1g2,period_ns,0.8333
-gre_1g2,power_mw,35.3076
-gre_1g2,setup_slack_ns,0.016462
+gre_1g2,power_mw,33.9531
+gre_1g2,setup_slack_ns,0.018121
 gre_1g2,synth_cells,36636
-gre_1g2,timed_endpoints,43613
-gre_1g2,wire_length_um,329168
+gre_1g2,timed_endpoints,42307
+gre_1g2,wire_length_um,321848
