@@ -894,7 +894,10 @@ We compared the two views endpoint by endpoint on one routed layout
 
 The ECO stage therefore keeps 6 ps of hold slack in the flow's view, the
 larger of the two measured differences rounded up with 1 ps to spare, and no
-setup margin. The clock-tree and global-route stages keep their own 10 ps of
+setup margin. Since release 2.1 the 1.0 GHz grade holds at least +4 ps at
+sign-off, so its ECO stage keeps 9 ps. On release 2.1's first layout with
+6 ps, sign-off read +3.1 ps on ``cfg_wdata[6]`` where the flow read 7.2 ps;
+with 9 ps the ECO changed 10 cells and sign-off read +7.6 ps. The clock-tree and global-route stages keep their own 10 ps of
 hold, which covers the estimate of wires before routing.
 
 Every hold repair pads only the ends under its margin and keeps no further
