@@ -4,9 +4,10 @@ Integration notes
 These notes are for the SoC integration of the two ``gre`` instances, one for
 each carrier. The ports, registers and transfer rules are in the interface
 notes. The hand-off views are built by ``make views`` (see the README).
-The figures below are those of release 2.0, revision B's 1.0 GHz layout:
-its sign-off record, ``signoff run --record`` at commit 42a9155, which gave
-SIGNOFF PASS (28 checks passed, none failed), its own checks and its views.
+The figures below are those of release 2.1's 1.0 GHz layout (revision B
+with the clock structure of the plan's Gate structure): its sign-off
+record, ``signoff run --record`` at commit 3f82ba1, which gave SIGNOFF PASS
+(28 checks passed, none failed), its own checks and its views.
 The 1.2 GHz grade has a section of its own below. Where a figure is older,
 the text names its run.
 
@@ -94,27 +95,27 @@ with an M7 strap of the same net (96 points a net). The feed points are in the
 sign-off configuration, generated from the routed layout by
 ``scripts/power_sources.py``. A coarser SoC grid raises the block's drop, and
 the block's 2 percent static limit at SS (12.6 mV) is its own share: the
-SoC's grid drop comes on top. Revision B's sign-off gave 6.7 mV (1.06
+SoC's grid drop comes on top. Release 2.1's sign-off gave 6.7 mV (1.06
 percent) on the worst rail, an estimate because the SRAM views
 are typical only.
 
 The macros are assumed to draw 4 mW each (fakeram_256x128) and 1.5 mW each
 (fakeram7_256x32) at SS.
 
-On the sustained workload (n = 12) the block draws 16.4 mW at SS: 5.4 mW in
+On the sustained workload (n = 12) the block draws 16.8 mW at SS: 5.8 mW in
 its own standard cells and 11.0 mW in the SRAMs on the assumption above
 (split by ``make breakdown``). This is the figure for the SoC's power
-budget. Of the 5.4 mW, 2.8 mW is the clock network, 1.2 mW of it at the
-flops' clock pins and 0.27 mW in the clock gates and their copies, and
-0.18 mW is leakage. The SRAMs' own typical-only Liberty views give 11.5 mW
+budget. Of the 5.8 mW, 3.1 mW is the clock network, 1.2 mW of it at the
+flops' clock pins and 0.47 mW in the clock gates and their copies, and
+0.22 mW is leakage. The SRAMs' own typical-only Liberty views give 11.5 mW
 instead of 11.0 mW at the workload's activity, so the block comes to
-16.9 mW on that basis. The sign-off command's power figure (27.9 mW) adds
+17.3 mW on that basis. The sign-off command's power figure (28.3 mW) adds
 both SRAM figures and counts the SRAMs twice. Glitch
 power is left out, because the activity comes from a simulation without
 cell delays.
 
 At rest, with both clocks running, the resets done and no traffic on any
-port, the block's own cells draw 1.502 mW at SS (``make idle-power``,
+port, the block's own cells draw 1.781 mW at SS (``make idle-power``,
 from a simulation of the routed netlist). Every clock gate is then closed,
 and the rest is the ungated flops' clock pins, the trees above the gates and
 leakage. The SRAMs' views charge their clock power whether or not they are
@@ -127,10 +128,12 @@ Both clocks enter on the south edge. ``clk_cfg`` must come from the same PLL
 as ``clk_core`` with aligned rising edges. The two clocks are timed as
 synchronous and there are no synchronizers between them.
 
-Both trees are built to about the same insertion delay, inside the
-specification's 350 ps and 80 ps of skew in every mode and corner, with
-``clk_cfg`` at or up to 25 ps after ``clk_core``. Revision B's layout
-measured the same in both modes:
+Both trees are built inside the specification's 350 ps and 80 ps of skew in
+every mode and corner. In the 1.0 GHz grade ``clk_cfg`` is balanced to
+arrive 25 to 50 ps after ``clk_core`` (plan, Gate structure), so that the
+wide buses from ``clk_cfg`` into ``clk_core`` need fewer hold buffers; the
+SoC sees the difference in the two clocks' insertion delays of the timing
+models. Release 2.1's layout measured the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -142,24 +145,26 @@ measured the same in both modes:
        extraction)
    * - SS
      - ``clk_core``
-     - 231.1 ps
-     - 226.2 / 250.3 / 285.0 / 58.8 ps
+     - 225.1 ps
+     - 211.0 / 243.7 / 260.6 / 49.6 ps
    * - SS
      - ``clk_cfg``
-     - 231.2 ps
-     - 244.1 / 248.9 / 253.0 / 8.9 ps
+     - 274.0 ps
+     - 275.8 / 291.5 / 305.7 / 29.9 ps
    * - FF
      - ``clk_core``
-     - 137.0 ps
-     - 131.6 / 147.3 / 178.1 / 46.6 ps
+     - 133.5 ps
+     - 125.0 / 143.6 / 157.1 / 32.0 ps
    * - FF
      - ``clk_cfg``
-     - 138.9 ps
-     - 144.6 / 148.8 / 153.1 / 8.6 ps
+     - 164.2 ps
+     - 164.2 / 173.7 / 182.9 / 18.7 ps
 
-Sign-off read 45.1 ps of clock slew at the registers at TT. The clock of
-every port register arrives within 14.7 ps of its clock's mean (``clk_core``
-at SS is the worst).
+Sign-off read 29.1 ps of clock slew at the registers at TT. The clock of
+every port register arrives within 17.0 ps of its clock's mean. The four
+SRAMs' clock pins are included in the own check's figures; two of them are
+clocked up to 12.7 ps before the earliest flop, on purpose (plan, Gate
+structure).
 
 Every port budget counts from the mean clock arrival at the block's registers
 at the same corner (the sign-off column above). The budgets are the
@@ -252,7 +257,7 @@ Test
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode``
 high. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. No chain mixes
 clocks. The chains are cut in strips and ordered by clock group (the plan,
-Test), and those of revision B's layouts are the same in both grades:
+Test), and those of release 2.1's layouts are the same in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +299,9 @@ clock is low: ``scan_en`` must settle before the capture edge, with the
 setup of a scan flop's SE pin or more. The layout flow times ``scan_en`` to
 every SE pin as a ``clk_core`` input with half the core period of input
 delay, so at 100 MHz there is ample room. The RTL holds 94 gates, and the
-tree builder copied them to 325 in revision B's 1.0 GHz netlist (1,016 in
-the 1.2 GHz grade's); every copy takes its original's enable.
+layout copies them into compact groups before the tree, 358 gates and
+copies in the 1.0 GHz netlist and 363 in the 1.2 GHz one (plan, Gate
+structure); every copy takes its original's enable.
 
 Hand-off views
 --------------
@@ -305,10 +311,10 @@ Hand-off views
 
 - the GDS, with the pin shapes labelled;
 - the LEF abstract, which states ``SYMMETRY Y``;
-- the final netlist, without filler, decap and tap cells. The clock-tree
-  builder copies clock gates, so the netlist holds more of them than the RTL
-  (325 against 94 in revision B's 1.0 GHz netlist). Sign-off's equivalence check
-  proved it equal to the synthesized netlist;
+- the final netlist, without filler, decap and tap cells. The layout
+  copies clock gates, so the netlist holds more of them than the RTL (358
+  against 94 in the 1.0 GHz netlist). Sign-off's equivalence check proved
+  it equal to the synthesized netlist;
 - a Liberty model for each mode and corner (``gre_func_ss.lib``,
   ``gre_func_ff.lib``, ``gre_shift_ss.lib`` and ``gre_shift_ff.lib``, with
   library names to match). Each is written in a timing session of its own
@@ -336,7 +342,7 @@ arrival at a reference register, which is the register nearest the mean
 arrival of that clock's registers. The ``-max`` delays take its late arrival
 and the ``-min`` delays its early arrival. Input delays add the arrival and
 output delays subtract it. The header of each SDC lists the reference for
-each clock. For revision B's 1.0 GHz layout they are the same in both
+each clock. For release 2.1's 1.0 GHz layout they are the same in both
 modes:
 
 .. list-table::
@@ -350,32 +356,32 @@ modes:
      - Reference register
    * - SS
      - ``clk_core``
-     - 231.08 ps
-     - 212.66 ps
-     - 249.50 ps
-     - ``u_group_eval/tag_q[3][6]$_DFF_P_``
+     - 225.14 ps
+     - 205.47 ps
+     - 244.81 ps
+     - ``u_lane1/prod_im_q[1][2]$_DFF_P_``
    * - SS
      - ``clk_cfg``
-     - 231.24 ps
-     - 213.39 ps
-     - 249.08 ps
-     - ``u_csr/rdata_q[24]$_DFF_P_``
+     - 274.02 ps
+     - 254.30 ps
+     - 292.67 ps
+     - ``u_csr/sinr_q[69]$_DFF_P_``
    * - FF
      - ``clk_core``
-     - 136.97 ps
-     - 125.77 ps
-     - 148.17 ps
-     - ``u_fetch/entry_cqi_q[2]$_DFF_P_``
+     - 133.51 ps
+     - 123.23 ps
+     - 143.80 ps
+     - ``u_beam_rf/g_slice[27].g_word[2].storage_q[2]$_DFF_P_``
    * - FF
      - ``clk_cfg``
-     - 138.95 ps
-     - 128.86 ps
-     - 149.04 ps
-     - ``u_csr/rdata_q[10]$_DFF_P_``
+     - 164.19 ps
+     - 153.19 ps
+     - 175.25 ps
+     - ``u_csr/cb_data_q[206]$_DFF_P_``
 
-At SS, for example, the report stream's inputs get ``-max`` 699.50 ps
-(450 + 249.50) and ``-min`` 212.66 ps, and ``rpt_tready`` gets ``-max``
-200.50 ps (450 - 249.50) and ``-min`` -212.66 ps.
+At SS, for example, the report stream's inputs get ``-max`` 694.81 ps
+(450 + 244.81) and ``-min`` 205.47 ps, and ``rpt_tready`` gets ``-max``
+205.19 ps (450 - 244.81) and ``-min`` -205.47 ps.
 
 The SoC applies the same budgets to each of the two instances. Because the
 budgets count from the mean arrival, the SoC's own launching and capturing
@@ -399,8 +405,8 @@ libraries without that arc's condition (``scripts/views_kit.tcl``), and an
 SoC flow that times shift mode in OpenSTA needs the same.
 
 ``make views-check`` reads every view back as the SoC will, each in a fresh
-session with the kit's files and the views alone. On revision B's views
-(``make signoff`` on a clean clone of commit 42a9155) every part passed:
+session with the kit's files and the views alone. On release 2.1's views
+(the recorded layout, commit 3f82ba1) every part passed:
 
 - the LEF's 419 pins equal the routed DEF's in name, direction, layer, edge
   and rectangle;
@@ -408,7 +414,7 @@ session with the kit's files and the views alone. On revision B's views
   slacks within 0.1 ps in both modes at SS and FF (table below);
 - each Liberty model, instantiated in a wrapper with the SoC's derate and
   propagated clocks, meets the budget of every port group, with at least
-  2.3 ps of slack (AXI4-Lite input hold at FF, functional model);
+  7.7 ps of slack (AXI4-Lite input hold at FF, functional model);
 - the GDS has the LEF's outline, the four SRAMs as empty cells, and a label
   on a pin shape for each of the 419 pins.
 
@@ -419,17 +425,17 @@ session with the kit's files and the views alone. On revision B's views
      - Setup WNS, views / sign-off
      - Hold WNS, views / sign-off
    * - func, SS
-     - 19.05 / 19.0 ps
-     - 20.18 / 20.2 ps
+     - 18.86 / 18.9 ps
+     - 23.70 / 23.7 ps
    * - func, FF
-     - 302.08 / 302.1 ps
-     - 2.20 / 2.2 ps
+     - 292.36 / 292.4 ps
+     - 7.56 / 7.6 ps
    * - shift, SS
-     - 4,606.96 / 4,607.0 ps
-     - 20.18 / 20.2 ps
+     - 4,602.27 / 4,602.3 ps
+     - 23.70 / 23.7 ps
    * - shift, FF
-     - 4,802.08 / 4,802.1 ps
-     - 2.20 / 2.2 ps
+     - 4,792.36 / 4,792.4 ps
+     - 7.56 / 7.6 ps
 
 The 1.2 GHz grade
 -----------------
@@ -439,36 +445,37 @@ die, the same 419 pins in the same places and layers, the same macro places
 and the same M7 supply straps (``make check-grades`` compares the two LEFs
 and the macros). Its views come from ``make views GRADE=1g2`` in
 ``build/flow_1g2/views``, under the same file and library names. The
-figures below are from revision B's layout of the grade and its sign-off
-record (commit 42a9155).
+figures below are from release 2.1's layout of the grade and its sign-off
+record (commit 02a0540).
 
 - ``clk_core`` runs at 0.8333 ns and ``clk_cfg`` at 1.6667 ns (600 MHz),
   from the same PLL with aligned rising edges. Scan shift stays at 100 MHz.
 - The port budgets are the same figures in ps as at 1.0 GHz, so the block
   keeps less of each cycle (383 ps after the report stream's input delay).
-- Mean clock arrival at the registers (sign-off): ``clk_core`` 203.9 ps at
-  SS and 125.8 ps at FF, ``clk_cfg`` 211.6 and 128.1 ps. Own check, SRAM
-  clock pins included: ``clk_core`` 199.2 / 221.1 / 257.5 ps (min / mean /
-  max) and 58.2 ps of skew at SS, 116.6 / 135.3 / 167.2 ps and 50.6 ps at
-  FF; ``clk_cfg`` 13.6 ps of skew at SS and 8.7 ps at FF. The clock of
+- Mean clock arrival at the registers (sign-off): ``clk_core`` 246.7 ps at
+  SS and 148.6 ps at FF, ``clk_cfg`` 251.3 and 150.7 ps, so ``clk_cfg``
+  follows ``clk_core`` by 0 to 25 ps as in release 2.0. Own check, SRAM
+  clock pins included: ``clk_core`` 244.4 / 263.5 / 293.3 ps (min / mean /
+  max) and 48.9 ps of skew at SS, 143.4 / 157.2 / 182.4 ps and 39.0 ps at
+  FF; ``clk_cfg`` 6.9 ps of skew at SS and 7.3 ps at FF. The clock of
   every port register arrives within 15.7 ps of its clock's mean.
 - The SRAM power assumption scales with the clock: 4.8 mW per
   fakeram_256x128 and 1.8 mW per fakeram7_256x32, 13.2 mW for the four.
-- On the sustained workload the block draws 21.6 mW at SS: 8.4 mW in its
+- On the sustained workload the block draws 20.3 mW at SS: 7.1 mW in its
   own cells and 13.2 mW in the SRAMs as assumed (``make breakdown
-  GRADE=1g2``). Of the 8.4 mW, 5.0 mW is the clock network, 1.5 mW of it
-  in the clock gates and their copies, and 0.33 mW is leakage. At rest the
-  own cells draw 3.528 mW.
-- Static IR drop: 8.04 mV (1.28 percent) on the worst rail with the same
+  GRADE=1g2``). Of the 7.1 mW, 3.7 mW is the clock network, 0.53 mW of it
+  in the clock gates and their copies, and 0.24 mW is leakage. At rest the
+  own cells draw 2.103 mW.
+- Static IR drop: 7.99 mV (1.27 percent) on the worst rail with the same
   feed points, an estimate as at 1.0 GHz.
-- The netlist holds 1,016 clock gates: the grade copies every gate with more
-  than 64 flops into groups before the tree, and the tree builder copies
-  those again.
+- The netlist holds 363 clock gates: the layout copies every gate with more
+  than 64 flops or a spread over 25 um into compact groups before the tree
+  (plan, Gate structure), and the tree builder copies none.
 - ``make views-check GRADE=1g2`` passed: the netlist, SPEF and standalone
-  SDC give sign-off's worst slacks within 0.1 ps (setup 16.5 ps at SS and
-  205.0 ps at FF, hold 23.3 ps at SS and 5.3 ps at FF, in func; shift
-  4,671.1 and 4,830.3 ps of setup), and every Liberty model meets every
-  port group's budget, with at least 5.8 ps of slack (report-stream input
+  SDC give sign-off's worst slacks within 0.1 ps (setup 18.1 ps at SS and
+  201.5 ps at FF, hold 24.0 ps at SS and 4.0 ps at FF, in func; shift
+  4,666.9 and 4,818.9 ps of setup), and every Liberty model meets every
+  port group's budget, with at least 4.2 ps of slack (AXI4-Lite input
   hold at FF, functional model).
 
 What the views do not model
@@ -477,7 +484,7 @@ What the views do not model
 - The SRAM views are typical only, so SRAM timing, power and IR drop are
   estimates.
 - DRC was sampled by the sign-off command, on 47 of the die's 234 windows
-  in revision B's sign-off of each grade.
+  in release 2.1's sign-off of each grade.
 - There is no device-level LVS, because ASAP7 has no LVS deck. The metal and
   vias were traced to the cell pins. The SRAMs are black boxes to DRC and LVS.
 - The kit has no antenna rules, so antennas were not checked.

@@ -635,8 +635,12 @@ structure):
   builder sizes most gates as SLVT ICGx3 to ICGx5 to drive their leaf
   buffers, and the tree above the gates is larger. Barring those sizes made
   the builder add 116 and 248 tree buffers and took the skew after global
-  routing to 54 and 95 ps. The 1.2 GHz grade's clock network drops, since it
-  loses 653 gates and copies.
+  routing to 54 and 95 ps. On the release layout the 1.0 GHz grade's clock
+  network draws 3.08 mW on the workload against 2.76 mW, and its own cells
+  5.792 and 1.781 mW on the workload and at rest against 5.443 and
+  1.502 mW, a target of the release that stays open. The 1.2 GHz grade's
+  clock network drops from 4.99 to 3.65 mW, and its own cells at rest from
+  3.528 to 2.103 mW, since it loses 653 gates and copies.
 
 .. list-table::
    :header-rows: 1
@@ -647,17 +651,17 @@ structure):
    * - Gates and copies (RTL gates copied)
      - 358 (77 of 94)
      - 363 (79 of 94)
-   * - Tree buffers above the gates, below them
+   * - Tree buffers above the gates, below them (balance buffers included)
      - 143, 583
      - 152, 594
    * - ``clk_core`` insertion at most, skew SS / FF
-     - 260.6 ps, 49.6 / 32.1 ps
+     - 260.6 ps, 49.6 / 32.0 ps
      - 293.3 ps, 48.9 / 39.0 ps
    * - ``clk_cfg`` insertion at most, skew SS / FF
      - 305.7 ps, 29.9 / 18.7 ps
-     - 272.1 ps, 6.8 / 7.4 ps
+     - 272.1 ps, 6.9 / 7.3 ps
    * - Hold buffers
-     - 448
+     - 455
      - 777
 
 Release 2.1 holds ``clk_core`` skew to 55 ps at SS and FF in both modes,

@@ -388,3 +388,12 @@ is the sign-off command's, on parasitics that it extracted itself.
      - as revision B
      - 0
      - the same netlists and DEFs as the recorded layouts; SIGNOFF PASS on both, release true
+   * - `Clock structure <clock_structure.rst>`_, release 2.1: 29 trials of the gate structure at the tree and global routing, both grades, and the sign-off records
+     - 3f82ba1 and 02a0540 (layouts of 12d5b64 and 0f1bd87)
+     - whole sign-off, both grades
+     - +18.9 and +18.1 (sign-off)
+     - 0
+     - +7.6 and +4.0 (sign-off)
+     - 16 and 49 edges by one track at global route; 0 after detailed route
+     - 0
+     - 38,935 and 42,286 placed cells; 7,025.7 and 7,297.2 um2

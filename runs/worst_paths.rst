@@ -1,12 +1,174 @@
 Worst paths
 ===========
 
-The first part is revision B's (release 2.0), both grades; the parts after
-it are the 1.0 GHz grade's eighth sign-off (release 1.2, kept by release
-1.3), the 1.2 GHz grade's release 1.3 layout, and the groups that the
-release 1.4 ECO touched. Each is from its own sign-off's timing facts,
-grouped by path type with ``make worst-paths``, func mode; full paths on the
-sign-off parasitics go to ``build/checks/paths`` (``build/checks_1g2/paths``).
+The first part is release 2.1's, both grades; the parts after it are
+revision B's (release 2.0), the 1.0 GHz grade's eighth sign-off (release
+1.2, kept by release 1.3), the 1.2 GHz grade's release 1.3 layout, and the
+groups that the release 1.4 ECO touched. Each is from its own sign-off's
+timing facts, grouped by path type with ``make worst-paths``, func mode;
+full paths on the sign-off parasitics go to ``build/checks/paths``
+(``build/checks_1g2/paths``).
+
+Release 2.1, both grades
+------------------------
+
+From ``signoff run --record`` on release 2.1's layouts (commits 3f82ba1 and
+02a0540; ``make worst-paths COMPARE_SIGNOFF=`` the record run's folder, and
+the same with ``GRADE=1g2``). Only the clock structure changed from
+revision B, so the setup groups stay where they were, and hold moves with
+the trees.
+
+Setup at SS
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   1.0 GHz: setup func SS: 10 worst endpoints (ps)
+     +18.9  lane       u_lane0/a_rot_q[10]         -> u_lane0/prod_re_q[0][17]
+     +20.4  lane       u_lane0/square_q[2]         -> u_lane0/scale_low_q[38]
+     +20.5  evaluator  u_group_eval/sinr_c2_q[10]  -> u_group_eval/scaled_c_q[8]
+     +20.8  lane       u_lane0/low_sq_q[13]        -> u_lane0/square_over_q
+     +21.1  evaluator  u_group_eval/sinr_a2_q[3]   -> u_group_eval/scaled_a_q[8]
+     +21.3  evaluator  u_group_eval/sinr_c2_q[10]  -> u_group_eval/scaled_c_q[13]
+     +21.7  lane       u_lane0/a_rot_q[10]         -> u_lane0/prod_re_q[0][15]
+     +22.1  lane       u_lane0/a_rot_q[10]         -> u_lane0/prod_im_q[0][17]
+     +23.1  lane       u_lane1/acc_im_q[13]        -> u_lane1/high_sq_q[18]
+     +23.4  evaluator  u_group_eval/sinr_b2_q[4]   -> u_group_eval/scaled_b_q[8]
+
+   1.2 GHz: setup func SS: 10 worst endpoints (ps)
+     +18.1  evaluator  u_group_eval/sinr_c2_q[7]   -> u_group_eval/scaled_c_q[15]
+     +18.8  control    u_seq/pair_a_q[1][2]        -> u_seq/lane_delta[2]
+     +19.1  evaluator  u_group_eval/sinr_b2_q[4]   -> u_group_eval/scaled_b_q[13]
+     +19.1  evaluator  u_group_eval/sinr_b2_q[3]   -> u_group_eval/scaled_b_q[8]
+     +19.3  evaluator  u_group_eval/sinr_b2_q[4]   -> u_group_eval/scaled_b_q[12]
+     +19.7  evaluator  u_group_eval/sinr_b2_q[4]   -> u_group_eval/scaled_b_q[15]
+     +20.1  evaluator  u_group_eval/sinr_b2_q[4]   -> u_group_eval/scaled_b_q[14]
+     +20.1  evaluator  u_group_eval/sinr_c2_q[8]   -> u_group_eval/scaled_c_q[5]
+     +20.4  control    u_seq/pair_a_q[1][2]        -> u_seq/lane_delta[3]
+     +20.4  lane       u_lane1/acc_re_q[3]         -> u_lane1/cross_q[18]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz (ps)
+     - 1.2 GHz (ps)
+     - What limits it, and the next fix
+   * - Lane
+     - +18.9, ``a_rot_q`` to ``prod_re_q``
+     - +20.4, ``acc_re_q`` to ``cross_q``
+     - The lane products, held at the recovery stage's 10 ps margin on the
+       global routes. Next: none needed.
+   * - Evaluator
+     - +20.5, ``sinr_c2_q`` to ``scaled_c_q``
+     - +18.1, ``sinr_c2_q`` to ``scaled_c_q``
+     - The SINR scaling product, as in revision B. Next: none needed.
+   * - Control
+     - +27.8
+     - +18.8
+     - ``u_seq/pair_*_q`` to ``u_seq/lane_delta``, the sequencer's pair
+       count compare. Next: none needed.
+   * - Ranker
+     - +37.8
+     - +26.6
+     - A ranker entry into its stage's clock-gate enable, the 26-bit compare
+       timed against the gate's earlier clock. Next: none needed.
+   * - Register file
+     - +39.5
+     - +30.6
+     - The operand into the lane's first product stage (1.0 GHz) and the
+       element-pair address across the slices (1.2 GHz); read nets of 28.59
+       and 33.90 um. Next: none needed at N = 16.
+   * - SRAM (estimate)
+     - +80.9
+     - +37.3
+     - The report table's address (1.0 GHz) and its copy sweep's write
+       data (1.2 GHz), against the typical-only view derated at SS. The
+       1.0 GHz grade's SRAMs are clocked ahead of their flops, which takes
+       setup off these paths. Next: none until a real SRAM view is known.
+   * - Ports
+     - +127.6
+     - +47.5
+     - ``rpt_tlast`` into the report stream's ready flop (1.0 GHz) and
+       ``res_tready`` into a copy of the result beat's gate (1.2 GHz), within
+       the port budgets. Next: none needed.
+   * - Clock crossing
+     - +403.7
+     - +245.8
+     - Report-table status into the ``clk_cfg`` register block. Next: none
+       needed.
+
+Hold at FF
+~~~~~~~~~~
+
+.. code-block:: text
+
+   1.0 GHz: hold func FF: 10 worst endpoints (ps)
+     +7.6  ports          cfg_wdata[15]  -> u_csr/write_data_q[15]
+     +8.2  ports          cmd_data[75]   -> u_cmd_rx/ue_q[59]
+     +8.3  register file  u_lane1/operand_c_q[11] -> u_beam_rf/g_slice[12].g_word[11].storage_q[0] SI
+     +8.4  ports          rpt_tdata[22]  -> u_rpt_ingest/beat_fields_q[14]
+     +8.5  SRAM           u_rpt_table/sweep_data_q[29] -> u_rpt_table/u_sram1/u_macro/wd_in[29]
+     +8.5  ports          cfg_awaddr[5]  -> u_csr/write_word_q[3]
+     +8.8  SRAM           u_rpt_table/sweep_data_q[30] -> u_rpt_table/u_sram1/u_macro/wd_in[30]
+     +8.9  ports          cmd_data[5]    -> u_cmd_rx/tag_q[5]
+     +9.3  ports          scan_in[6]     -> u_seq/index_q[6] SI
+     +9.6  ports          cmd_data[34]   -> u_cmd_rx/ue_q[18]
+
+   1.2 GHz: hold func FF: 10 worst endpoints (ps)
+     +4.0  ports  cfg_wdata[6]    -> u_csr/write_data_q[6]
+     +6.3  ports  scan_in[4]      -> u_group_eval/tag_q[3][5] SI
+     +7.1  ports  rpt_tdata[6]    -> u_rpt_ingest/beat_ue_q[6]
+     +7.4  SRAM   u_rpt_table/sweep_data_q[6] -> u_rpt_table/u_sram1/u_macro/wd_in[6]
+     +7.6  ports  cfg_awaddr[4]   -> u_csr/write_word_q[2]
+     +7.6  ports  cfg_wdata[18]   -> u_csr/write_data_q[18]
+     +7.7  SRAM   u_rpt_table/sweep_data_q[7] -> u_rpt_table/u_sram1/u_macro/wd_in[7]
+     +8.1  ports  cfg_wdata[0]    -> u_csr/write_data_q[0]
+     +8.8  ports  rpt_tdata[18]   -> u_rpt_ingest/beat_fields_q[10]
+     +8.9  ports  scan_in[8]      -> u_ranker/pass_valid_q[3] SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz (ps)
+     - 1.2 GHz (ps)
+     - What limits it, and the next fix
+   * - Ports
+     - +7.6
+     - +4.0
+     - Inputs with a hold budget of 0 ps against the mean clock arrival,
+       into flops whose clock comes after the mean; ``cfg_wdata`` in both
+       grades, whose ``clk_cfg`` flops spread 29.9 ps (1.0 GHz). The
+       1.0 GHz grade's ECO stage keeps 9 ps in the flow's view for its
+       +4 ps target, the 1.2 GHz grade's 6 ps. Next: 9 ps in the 1.2 GHz
+       grade too, if the SoC asks for more.
+   * - Register file
+     - +8.3
+     - +10.3
+     - Scan hops from a lane's operand flops into a word's chain (1.0 GHz)
+       and between words. Next: none needed.
+   * - SRAM (estimate)
+     - +8.5
+     - +7.4
+     - The copy sweep's write data into the second report-table SRAM
+       against the typical-only view's 50 ps hold. Next: none until a real
+       SRAM view is known.
+   * - Control
+     - +10.3
+     - +9.2
+     - Scan hops in the fetch unit; the set-command flops, the worst group
+       of release 2.0's hold repair, now hold with the command receiver's
+       clock (plan, Gate structure).
+   * - Evaluator, lane, ranker
+     - +10.2, +10.7, +10.5
+     - +10.8, +11.5, +11.2
+     - Scan hops. Next: none needed.
+   * - Clock crossing
+     - +12.0
+     - +15.2
+     - The codebook words from ``u_csr`` into the codebook SRAM (1.0 GHz)
+       and the SINR entries into the core (1.2 GHz).
 
 Revision B, both grades
 -----------------------
