@@ -587,9 +587,10 @@ layout and 35 in the 1.2 GHz layout, and the builder hangs them a buffer or
 two below their gate.
 
 On the layouts the builder's balance holds. The register-file copies get
-their clock at about 170 ps at SS and take about 80 ps more to their flops,
-while the gates with 16 flops or fewer get theirs at about 215 ps and take
-about 30 ps. The skew that remains among the flops (36.9 ps at 1.0 GHz,
+their clock at about 168 ps at SS in the 1.0 GHz grade (189 ps in the
+1.2 GHz grade) and take about 82 ps more to their flops, while the gates
+with 16 flops or fewer get theirs at about 210 ps (227 ps) and take about
+34 ps. The skew that remains among the flops (36.9 ps at 1.0 GHz,
 48.9 ps at 1.2 GHz, SS) comes from within the larger groups, from the
 ungated flops, which lie all over the die, and from the balance, which the
 builder does not make exact. In the 1.0 GHz grade two SRAMs come 12.7 ps
