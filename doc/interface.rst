@@ -115,7 +115,7 @@ for one UE in one epoch leave the later one. A beat with ``rpt_tlast`` set is
 written like any other and then closes the fill epoch when
 ``CTRL.SWAP_ON_TLAST`` is 1. When it is 0, ``rpt_tlast`` is ignored.
 
-``rpt_tready`` is low:
+``rpt_tready`` is low only:
 
 - while the core is closed for reset or initializing after a core reset
   (about 260 cycles, see Resets below);
@@ -174,9 +174,20 @@ A command always ends at the beat with ``cmd_last`` set:
 
 Every command, well formed or not, gets exactly one reply of eight beats.
 A malformed command's reply has the error flag set in every beat. The receiver
-holds one command beyond the one being evaluated. ``cmd_ready`` is low when
-both are full, while ``CTRL.ENABLE`` is 0 in the core, and while the core is
-closed for reset or initializing.
+holds one command beyond the one being evaluated. A well-formed command leaves
+the receiver when no set is in the engine. A malformed command waits in the
+receiver until every set before it has left the engine and the output buffer
+is empty. With ``res_tready`` held low, three well-formed commands are taken:
+one reply waits in the output buffer, the next set is evaluated and waits in
+the engine, and the receiver holds the third.
+
+``cmd_ready`` is low only while the receiver holds a command that cannot leave
+it yet, while ``CTRL.ENABLE`` is 0 in the core, while the core is closed for
+reset or initializing, and in the cycle after the last beat of each command.
+For example, with the engine idle and ``CTRL.ENABLE`` at 1, a command whose
+last beat is taken at ``clk_core`` edge e leaves ``cmd_ready`` low until edge
+e+1, so the next command's first beat can be taken at edge e+2 at the
+earliest.
 
 Result stream
 -------------
@@ -249,20 +260,34 @@ while a reply waits.
 Control registers
 -----------------
 
-The AXI4-Lite slave accepts one write and one read at a time. A write is taken
-when both ``cfg_awvalid`` and ``cfg_wvalid`` have been seen high: the slave
-then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle, two
-``clk_cfg`` cycles after it first sees both. ``cfg_arready`` rises one cycle
-after ``cfg_arvalid`` is seen, and ``cfg_rvalid`` one cycle later. A write to
-``CTRL``, ``SINRc``, ``CORR_LIMIT`` or ``CB_DATA7`` that was held off while
-the core was closed or initializing is taken at the first ``clk_cfg`` edge after the first
-``clk_core`` edge at which ``rpt_tready`` and ``cmd_ready`` are high again, or
-two ``clk_cfg`` cycles after both valids were first seen if that is later.
+The AXI4-Lite slave accepts one write and one read at a time. Its timing, in
+``clk_cfg`` edges:
+
+- The slave samples ``cfg_awvalid`` and ``cfg_wvalid`` at each edge while it
+  has no write of its own in progress, and ``cfg_arvalid`` at each edge while
+  it has no read of its own in progress.
+- Write: both valids are first sampled high together at edge k.
+  ``cfg_awready`` and ``cfg_wready`` are high together from edge k+1 for one
+  cycle, and the write is taken at edge k+2.
+- Read: ``cfg_arvalid`` is first sampled high at edge k. ``cfg_arready`` is
+  high from edge k for one cycle, the read is taken at edge k+1, and
+  ``cfg_rvalid`` is high from edge k+1.
+- A request raised while the response before it is still owed is first
+  sampled at the edge after that response's handshake. A waiting write is
+  therefore taken three edges after the B handshake, and a waiting read two
+  edges after the R handshake.
+- A write to ``CTRL``, ``SINRc``, ``CORR_LIMIT`` or ``CB_DATA7`` that is
+  held off while the core is closed or initializing is taken at the first
+  ``clk_cfg`` edge after the first ``clk_core`` edge that samples
+  ``rpt_tready`` and ``cmd_ready`` high again, or at edge k+2 if that is
+  later.
+
 Address bits 1:0 are ignored. The response is OKAY (0) or SLVERR (2).
 
 A write with ``cfg_wstrb`` other than 4'hF, a write to a read-only register,
 and any access to an address not in the table below return SLVERR and change
-nothing. A read with SLVERR returns 0.
+nothing. A read with SLVERR returns 0. A write that returns SLVERR by these
+rules is answered without waiting for the core, even while it is closed.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +307,7 @@ nothing. A read with SLVERR returns 0.
      - RW, core
      - 0x0000_0003
      - bit 0 ``ENABLE``: the command port accepts commands. bit 1
-       ``SWAP_ON_TLAST``: ``rpt_tlast`` closes the epoch. Other bits read 0.
+       ``SWAP_ON_TLAST``: ``rpt_tlast`` closes the epoch.
    * - 0x008
      - ``STATUS``
      - RO
@@ -304,9 +329,9 @@ nothing. A read with SLVERR returns 0.
      - RW, core
      - 0x0000_1FFF
      - bits 12:0 the pair-correlation limit, a squared correlation in
-       unsigned Q1.12. Other bits read 0. Present in release 1.4's ECO
-       layouts and in revision B and later (release 2.0 on); release 1.3
-       and earlier answer SLVERR here.
+       unsigned Q1.12. Present in release 1.4's ECO layouts and in
+       revision B and later (release 2.0 on); release 1.3 and earlier
+       answer SLVERR here.
    * - 0x020 + 4k, k = 0 to 7
      - ``CB_DATA0`` to ``CB_DATA7``
      - RW, ``CB_DATA7`` core
@@ -317,11 +342,14 @@ nothing. A read with SLVERR returns 0.
      - ``SINR0`` to ``SINR15``
      - RW, core
      - default table
-     - bits 15:0 the SINR for CQI c, unsigned Q8.8. Other bits read 0.
+     - bits 15:0 the SINR for CQI c, unsigned Q8.8.
+
+Bits outside the fields read 0 and are ignored on write.
 
 ``STATUS.CORE_READY`` is 1 when the core is out of reset and initialized.
 ``SETTINGS_BUSY`` and ``CB_BUSY`` are 1 while a transfer to the core is in
-progress. ``ACTIVE_TABLE`` is the report table that new sets read.
+progress. A write held off by a closed core sets neither bit until it is
+taken. ``ACTIVE_TABLE`` is the report table that new sets read.
 
 Registers marked core reach the core. Every write to ``CTRL``, to any
 ``SINRc`` or to ``CORR_LIMIT`` copies the whole settings group (``CTRL``, the
@@ -378,10 +406,28 @@ The default SINR table (Q8.8) is:
 
 The entries are floor(256 x 10^(s/10)) for s = -6.7, -4.7, -2.3, 0.2, 2.4,
 4.3, 5.9, 8.1, 10.3, 11.7, 14.1, 16.3, 18.7, 21.0 and 22.7 dB for CQI 1 to 15.
-CQI 0 means out of range and maps to 0.
+CQI 0 means out of range, so its default entry is 0. It maps through
+``SINR0`` like any other CQI.
 
 Requests that meet
 ------------------
+
+The rows that name one cycle are placed from the ports by these anchors, in
+``clk_core`` edges:
+
+- A set's fetch starts at the edge after its command's last beat is taken
+  if no set is in the engine. Otherwise it starts at the edge that first
+  samples the previous set's first result beat on the result stream.
+- A closing report beat swaps the tables at the second edge after it is
+  taken.
+- The core takes a settings or codebook transfer at the third edge after the
+  write's AW/W handshake.
+- A swap or a transfer waits while a fetch runs. A fetch that starts at the
+  same edge as the swap or the take sees the new state.
+
+For example, with the engine idle, a command whose last beat is taken one
+cycle after a closing beat reads the new table, and one whose last beat is
+taken in the same cycle as the closing beat reads the old.
 
 .. list-table::
    :header-rows: 1
@@ -401,12 +447,16 @@ Requests that meet
    * - Two reports for one UE in one epoch
      - The later one is kept.
    * - AXI4-Lite access to the core during a core reset
-     - Writes to ``CTRL``, ``SINRc``, ``CORR_LIMIT`` and ``CB_DATA7`` are
-       not accepted while the core is closed, in reset or initializing. A write accepted before
-       the core closed and cut by the reset ends with SLVERR. The settings or
-       the beam then hold either the old or the new value, never a mix (the
-       core's settings return to their defaults with the reset in any case).
-       Other registers remain accessible.
+     - A write to ``CTRL``, ``SINRc``, ``CORR_LIMIT`` or ``CB_DATA7`` can
+       still be taken at the first two ``clk_core`` edges after the core
+       closes, and then ends with SLVERR. From the third edge until the core
+       reopens after initializing, none is taken, except a write that
+       returns SLVERR at once by the rules of Control registers. A write
+       accepted before the core closed and cut by the reset ends with
+       SLVERR. The settings or the beam then hold either the old or the new
+       value, never a mix (the core's settings return to their defaults with
+       the reset in any case). Reads of every register, and writes to the
+       other registers, work as usual.
    * - Read and write of one register in the same cycle
      - The order is free: the read returns the old or the new value.
    * - Command while ``CTRL.ENABLE`` is 0
@@ -461,7 +511,9 @@ count replies afresh after it. Likewise the NoC bridge must discard its
 outstanding AXI4-Lite transactions with a ``clk_cfg`` reset. After a core
 reset ``cmd_ready`` and ``rpt_tready`` rise when the tables have been cleared.
 After a ``clk_cfg`` reset the AXI4-Lite port opens when any transfer that the
-core was still answering has returned to idle.
+core was still answering has returned to idle. A settings or codebook
+transfer cut by a ``clk_cfg`` reset leaves the core's settings, or the beam,
+wholly old or wholly new.
 
 A write is cut by a core reset when the core had not taken its request by the
 cycle in which the core closed. If the core's acknowledge and the close are
